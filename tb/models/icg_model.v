@@ -1,0 +1,17 @@
+// Behavioural model of the ICGx1_ASAP7_75t_L clock gate for simulation
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA;
+  input SE;
+  input CLK;
+
+  reg enable_latch;
+
+  // transparent while the clock is low
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
