@@ -174,6 +174,16 @@ module qf_engine #(
     cosine = k[5] ? -value : value;
   endfunction
 
+  // the full table as constants, so that no negation is left in the lookup
+  function automatic logic signed [15:0] coefficient(input logic [5:0] k);
+    coefficient = 16'sd0;
+    for (int x = 0; x < 64; x++) begin
+      if (k == 6'(x)) begin
+        coefficient = cosine(6'(x));
+      end
+    end
+  endfunction
+
   function automatic logic [10:0] set_row_base(input logic [3:0] set);
     set_row_base = (set == 4'd9) ? 11'd1188 : 11'(set * 8'd132);
   endfunction
@@ -689,7 +699,9 @@ module qf_engine #(
   end
 
   always_ff @(posedge clk) begin
-    s1_row <= row_index;
+    for (int r = 0; r < 2; r++) begin
+      s1_row[r] <= row_index[r];
+    end
     s1_mode <= d_mode;
     s1_beam_a0 <= d_beam_a0;
     s1_beam_b0 <= d_beam_b0;
@@ -704,7 +716,9 @@ module qf_engine #(
     s1_scan_m[0] <= scan_m0;
     s1_scan_l[1] <= scan_l1;
     s1_scan_m[1] <= scan_m1;
-    s1_pair <= lane_pair;
+    for (int k = 0; k < LANES; k++) begin
+      s1_pair[k] <= lane_pair[k];
+    end
     s1_in_range <= lane_in_range;
     s1_entry_low <= entry_base[1:0];
   end
@@ -742,58 +756,34 @@ module qf_engine #(
     end
   end
 
-  // lane phases and masks
-  logic [5:0] lane_phase0 [LANES];
-  logic [5:0] lane_phase1 [LANES];
+  // lane positions and masks
+  logic [11:0] lane_position_i [LANES];
+  logic [11:0] lane_position_j [LANES];
   logic [LANES-1:0] lane_use;
   logic [LANES-1:0] lane_cross;
   logic [LANES-1:0] lane_double;
+  logic [9:0] lane_beam [4];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       logic [3:0] i;
       logic [3:0] j;
-      logic [5:0] n1i;
-      logic [5:0] n2i;
-      logic [5:0] n1j;
-      logic [5:0] n2j;
       logic [5:0] d1;
       logic [5:0] d2;
-      logic [11:0] scan_diff;
       logic diagonal;
-      logic [5:0] pa0;
-      logic [5:0] pb0;
-      logic [5:0] pa1;
-      logic [5:0] pb1;
       i = s1_pair[k][7:4];
       j = s1_pair[k][3:0];
-      n1i = port_n1(layout, i);
-      n2i = port_n2(layout, i[1:0]);
-      n1j = port_n1(layout, j);
-      n2j = port_n2(layout, j[1:0]);
-      d1 = n1j - n1i;
-      d2 = n2j - n2i;
+      d1 = port_n1(layout, j) - port_n1(layout, i);
+      d2 = port_n2(layout, j[1:0]) - port_n2(layout, i[1:0]);
       diagonal = (i == j);
-      scan_diff = class_diff(layout, s1_pair[k][4:0]);
+      // the scan takes the class offset as port j and the origin as port i
       if (s1_class_source) begin
-        pa0 = phase(layout, s1_scan_l[0], s1_scan_m[0], scan_diff[11:6], scan_diff[5:0]);
-        pb0 = 6'd0;
-        pa1 = phase(layout, s1_scan_l[1], s1_scan_m[1], scan_diff[11:6], scan_diff[5:0]);
-        pb1 = 6'd0;
+        lane_position_j[k] = class_diff(layout, s1_pair[k][4:0]);
+        lane_position_i[k] = 12'd0;
       end else begin
-        pa0 = phase(layout, beam_l_q[s1_beam_a0], beam_m_q[s1_beam_a0], n1j, n2j);
-        pb0 = phase(layout, beam_l_q[s1_beam_b0], beam_m_q[s1_beam_b0], n1i, n2i);
-        // the conjugate term of a cross form swaps the ports
-        if (s1_mode == MODE_CROSS) begin
-          pa1 = phase(layout, beam_l_q[s1_beam_a1], beam_m_q[s1_beam_a1], n1i, n2i);
-          pb1 = phase(layout, beam_l_q[s1_beam_b1], beam_m_q[s1_beam_b1], n1j, n2j);
-        end else begin
-          pa1 = phase(layout, beam_l_q[s1_beam_a1], beam_m_q[s1_beam_a1], n1j, n2j);
-          pb1 = phase(layout, beam_l_q[s1_beam_b1], beam_m_q[s1_beam_b1], n1i, n2i);
-        end
+        lane_position_j[k] = {port_n1(layout, j), port_n2(layout, j[1:0])};
+        lane_position_i[k] = {port_n1(layout, i), port_n2(layout, i[1:0])};
       end
-      lane_phase0[k] = s1_zero_phase ? 6'd0 : pa0 - pb0;
-      lane_phase1[k] = s1_zero_phase ? 6'd0 : pa1 - pb1;
       case (s1_mask)
         2'd1: lane_use[k] = s1_in_range[k] && diagonal;
         2'd2: lane_use[k] = s1_in_range[k] && !diagonal && {d1, d2} == s1_target;
@@ -801,6 +791,59 @@ module qf_engine #(
       endcase
       lane_cross[k] = (s1_mode == MODE_CROSS) && !diagonal;
       lane_double[k] = (s1_weight == 2'd2) || (s1_weight == 2'd1 && !diagonal);
+    end
+    if (s1_class_source) begin
+      lane_beam[0] = {s1_scan_l[0], s1_scan_m[0]};
+      lane_beam[1] = 10'd0;
+      lane_beam[2] = {s1_scan_l[1], s1_scan_m[1]};
+      lane_beam[3] = 10'd0;
+    end else begin
+      lane_beam[0] = {beam_l_q[s1_beam_a0], beam_m_q[s1_beam_a0]};
+      lane_beam[1] = {beam_l_q[s1_beam_b0], beam_m_q[s1_beam_b0]};
+      lane_beam[2] = {beam_l_q[s1_beam_a1], beam_m_q[s1_beam_a1]};
+      lane_beam[3] = {beam_l_q[s1_beam_b1], beam_m_q[s1_beam_b1]};
+    end
+  end
+
+  // Stage 2: positions; stage 3: lane phases
+
+  logic [11:0] q_position_i [LANES];
+  logic [11:0] q_position_j [LANES];
+  logic [9:0]  q_beam [4];
+  logic        q_swap;
+  logic        q_zero_phase;
+  logic [5:0]  lane_phase0 [LANES];
+  logic [5:0]  lane_phase1 [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      q_position_i[k] <= lane_position_i[k];
+      q_position_j[k] <= lane_position_j[k];
+    end
+    for (int b = 0; b < 4; b++) begin
+      q_beam[b] <= lane_beam[b];
+    end
+    q_swap <= (s1_mode == MODE_CROSS) && !s1_class_source;
+    q_zero_phase <= s1_zero_phase;
+  end
+
+  // the conjugate term of a cross form swaps the ports
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      logic [11:0] position_a1;
+      logic [11:0] position_b1;
+      logic [5:0] pa0;
+      logic [5:0] pb0;
+      logic [5:0] pa1;
+      logic [5:0] pb1;
+      position_a1 = q_swap ? q_position_i[k] : q_position_j[k];
+      position_b1 = q_swap ? q_position_j[k] : q_position_i[k];
+      pa0 = phase(layout, q_beam[0][9:4], q_beam[0][3:0], q_position_j[k][11:6], q_position_j[k][5:0]);
+      pb0 = phase(layout, q_beam[1][9:4], q_beam[1][3:0], q_position_i[k][11:6], q_position_i[k][5:0]);
+      pa1 = phase(layout, q_beam[2][9:4], q_beam[2][3:0], position_a1[11:6], position_a1[5:0]);
+      pb1 = phase(layout, q_beam[3][9:4], q_beam[3][3:0], position_b1[11:6], position_b1[5:0]);
+      lane_phase0[k] = q_zero_phase ? 6'd0 : pa0 - pb0;
+      lane_phase1[k] = q_zero_phase ? 6'd0 : pa1 - pb1;
     end
   end
 
@@ -864,21 +907,27 @@ module qf_engine #(
   );
 
   // lane phase pipeline to the coefficient lookup
-  logic [5:0] p_phase0 [2:5][LANES];
-  logic [5:0] p_phase1 [2:5][LANES];
+  logic [5:0] p_phase0 [3:5][LANES];
+  logic [5:0] p_phase1 [3:5][LANES];
   logic [LANES-1:0] p_use [2:5];
   logic [LANES-1:0] p_cross [2:5];
   logic [LANES-1:0] p_double [2:7];
 
   always_ff @(posedge lane_clk) begin
-    p_phase0[2] <= lane_phase0;
-    p_phase1[2] <= lane_phase1;
+    for (int k = 0; k < LANES; k++) begin
+      p_phase0[3][k] <= lane_phase0[k];
+      p_phase1[3][k] <= lane_phase1[k];
+    end
     p_use[2] <= lane_use;
     p_cross[2] <= lane_cross;
     p_double[2] <= lane_double;
+    for (int n = 4; n <= 5; n++) begin
+      for (int k = 0; k < LANES; k++) begin
+        p_phase0[n][k] <= p_phase0[n - 1][k];
+        p_phase1[n][k] <= p_phase1[n - 1][k];
+      end
+    end
     for (int n = 3; n <= 5; n++) begin
-      p_phase0[n] <= p_phase0[n - 1];
-      p_phase1[n] <= p_phase1[n - 1];
       p_use[n] <= p_use[n - 1];
       p_cross[n] <= p_cross[n - 1];
     end
@@ -921,6 +970,9 @@ module qf_engine #(
       logic signed [16:0] s0;
       logic signed [16:0] c1;
       logic signed [16:0] s1;
+      logic signed [16:0] sn0;
+      logic signed [16:0] sn1;
+      logic signed [16:0] cn1;
       word_offset = 2'((3'(s_entry_low[5][0]) + 3'(k)) >> 1);
       half = s_entry_low[5][0] ^ k[0];
       word = read_word[{word_offset[1], s_entry_low[5][1] ^ word_offset[0]}];
@@ -935,23 +987,28 @@ module qf_engine #(
         operand_re[k] = 20'(signed'(entry[15:0]));
         operand_im[k] = 20'(signed'(entry[31:16]));
       end
-      c0 = 17'(cosine(p_phase0[5][k]));
-      s0 = 17'(cosine(p_phase0[5][k] - 6'd16));
-      c1 = 17'(cosine(p_phase1[5][k]));
-      s1 = 17'(cosine(p_phase1[5][k] - 6'd16));
+      // each coefficient is a table entry at an offset phase (-sin x = cos(x + 16)), so only the cross
+      // forms add
+      c0 = 17'(coefficient(p_phase0[5][k]));
+      c1 = 17'(coefficient(p_phase1[5][k]));
+      sn0 = 17'(coefficient(p_phase0[5][k] + 6'd16));
+      sn1 = 17'(coefficient(p_phase1[5][k] + 6'd16));
+      s0 = 17'(coefficient(p_phase0[5][k] - 6'd16));
+      s1 = 17'(coefficient(p_phase1[5][k] - 6'd16));
+      cn1 = 17'(coefficient(p_phase1[5][k] + 6'd32));
       if (s_mode[5] == MODE_DUAL) begin
         matrix_u[k] = c0;
-        matrix_v[k] = -s0;
+        matrix_v[k] = sn0;
         matrix_w[k] = c1;
-        matrix_x[k] = -s1;
+        matrix_x[k] = sn1;
       end else if (p_cross[5][k]) begin
         matrix_u[k] = c0 + c1;
-        matrix_v[k] = s1 - s0;
+        matrix_v[k] = s1 + sn0;
         matrix_w[k] = s0 + s1;
-        matrix_x[k] = c0 - c1;
+        matrix_x[k] = c0 + cn1;
       end else begin
         matrix_u[k] = c0;
-        matrix_v[k] = -s0;
+        matrix_v[k] = sn0;
         matrix_w[k] = s0;
         matrix_x[k] = c0;
       end
@@ -974,12 +1031,14 @@ module qf_engine #(
   logic signed [35:0] product_im [LANES];
 
   always_ff @(posedge lane_clk) begin
-    op_re <= operand_re;
-    op_im <= operand_im;
-    op_u <= matrix_u;
-    op_v <= matrix_v;
-    op_w <= matrix_w;
-    op_x <= matrix_x;
+    for (int k = 0; k < LANES; k++) begin
+      op_re[k] <= operand_re[k];
+      op_im[k] <= operand_im[k];
+      op_u[k] <= matrix_u[k];
+      op_v[k] <= matrix_v[k];
+      op_w[k] <= matrix_w[k];
+      op_x[k] <= matrix_x[k];
+    end
   end
 
   // each 20 x 17 multiply is split on the coefficient byte boundary across two stages

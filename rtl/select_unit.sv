@@ -7,6 +7,7 @@
 module select_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               engine_start,
   input  logic [1:0]         cfg_layout,
@@ -136,7 +137,22 @@ module select_unit (
 
   // A(0), A(1) and A(3) arrive in the real part; A(2) with A(1) in the imaginary part.
   // cross_term holds g12 for n = 0 (re, im) and n = 1 (re, im); it starts from X and takes Y and Z in turn.
-  always_ff @(posedge clk) begin
+  logic form_clk;
+  logic form_write;
+  logic cross_write;
+
+  assign cross_write = alu_valid && (alu_step[3:2] == 2'b01 || alu_step[3:2] == 2'b10);
+  assign form_write = cross_write || (res_valid && (res_kind == KIND_SD0 || res_kind == KIND_SA12
+                                                   || res_kind == KIND_SA3 || res_kind == KIND_DX));
+
+  clock_gate u_form_gate (
+    .clk(clk),
+    .enable(form_write),
+    .test_enable(scan_en),
+    .gated_clk(form_clk)
+  );
+
+  always_ff @(posedge form_clk) begin
     if (res_valid) begin
       case (res_kind)
         KIND_SD0: begin
@@ -160,18 +176,29 @@ module select_unit (
         default: ;
       endcase
     end
-    if (alu_valid && (alu_step[3:2] == 2'b01 || alu_step[3:2] == 2'b10)) begin
+    if (cross_write) begin
       cross_term[alu_step[1:0]] <= alu_result;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid && (res_kind == KIND_C || res_kind == KIND_Y || res_kind == KIND_Z || res_kind == KIND_SCAN)) begin
-      in_re <= res_re;
-      in_im <= res_im;
-      program_k <= res_k;
-      program_set <= res_subband;
-    end
+  logic input_clk;
+  logic input_write;
+
+  assign input_write = res_valid && (res_kind == KIND_C || res_kind == KIND_Y || res_kind == KIND_Z
+                                     || res_kind == KIND_SCAN);
+
+  clock_gate u_input_gate (
+    .clk(clk),
+    .enable(input_write),
+    .test_enable(scan_en),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_re <= res_re;
+    in_im <= res_im;
+    program_k <= res_k;
+    program_set <= res_subband;
   end
 
   // Program steps: 12 and 13 form Cr + Ci and Cr - Ci for the rank-1 choice, 0 to 3 form
@@ -231,36 +258,47 @@ module select_unit (
 
   // One adder, registered; the next cycle writes its result into the Gram terms, the cross terms or the
   // rank-1 store. program_k and program_set hold until the next capture, so they still apply then.
+  // The operands are registered ahead of the adder, with b inverted for a subtraction.
   logic signed [41:0] alu_a;
   logic signed [41:0] alu_b;
-  logic               alu_subtract;
+  logic               alu_carry;
+  logic               operand_valid;
+  logic [3:0]         operand_step;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic signed [41:0] b_part;
-    case (control[6:5])
-      2'd0: alu_a = a_first;
-      2'd1: alu_a = a_second;
-      2'd2: alu_a = cross_term[control[4:3]];
-      default: alu_a = in_re;
-    endcase
-    b_part = control[2] ? in_im : in_re;
-    alu_b = control[1] ? (b_part <<< 1) : b_part;
-    alu_subtract = control[0];
-    alu_sum = alu_subtract ? alu_a - alu_b : alu_a + alu_b;
+    logic signed [41:0] b_scaled;
+    if (program_run) begin
+      case (control[6:5])
+        2'd0: alu_a <= a_first;
+        2'd1: alu_a <= a_second;
+        2'd2: alu_a <= cross_term[control[4:3]];
+        default: alu_a <= in_re;
+      endcase
+      b_part = control[2] ? in_im : in_re;
+      b_scaled = control[1] ? (b_part <<< 1) : b_part;
+      alu_b <= control[0] ? ~b_scaled : b_scaled;
+      alu_carry <= control[0];
+      operand_step <= program_step;
+    end
   end
+
+  assign alu_sum = alu_a + alu_b + 42'(alu_carry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
       alu_valid <= 1'b0;
     end else begin
-      alu_valid <= program_run;
+      operand_valid <= program_run;
+      alu_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (program_run) begin
+    if (operand_valid) begin
       alu_result <= alu_sum;
-      alu_step <= program_step;
+      alu_step <= operand_step;
     end
   end
 
@@ -291,8 +329,6 @@ module select_unit (
   logic [1:0]         real_n;
   logic [1:0]         imag_n;
   logic [1:0]         rank1_n;
-  logic [1:0]         rank1_i2 [9];
-  logic [31:0]        rank1_power [9];
 
   always_ff @(posedge clk) begin
     if (alu_valid && alu_step[3:1] == 3'b110) begin
@@ -319,15 +355,30 @@ module select_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alu_valid && program_k == 2'd0 && alu_step[3:2] == 2'b00 && alu_step[1:0] == rank1_n) begin
-      for (int s = 0; s < 9; s++) begin
-        if (program_set == 4'(s)) begin
-          rank1_i2[s] <= rank1_n;
-          rank1_power[s] <= alu_result[41:10];
-        end
-      end
+  // one clock gate per subband entry
+  logic rank1_write;
+
+  assign rank1_write = alu_valid && program_k == 2'd0 && alu_step[3:2] == 2'b00 && alu_step[1:0] == rank1_n;
+
+  for (genvar s = 0; s < 9; s++) begin : g_rank1
+    logic        rank1_clk;
+    logic [1:0]  rank1_i2;
+    logic [31:0] rank1_power;
+
+    clock_gate u_rank1_gate (
+      .clk(clk),
+      .enable(rank1_write && program_set == 4'(s)),
+      .test_enable(scan_en),
+      .gated_clk(rank1_clk)
+    );
+
+    always_ff @(posedge rank1_clk) begin
+      rank1_i2 <= rank1_n;
+      rank1_power <= alu_result[41:10];
     end
+
+    assign sb_rank1[2 * s +: 2] = rank1_i2;
+    assign sb_power[32 * s +: 32] = rank1_power;
   end
 
   // Determinants det(k, n) = g11 g22 - g12r^2 - g12i^2, six products of four 7-bit steps each.
@@ -399,7 +450,15 @@ module select_unit (
   logic               mul_subtract;
   logic               mul_end;
   logic               mul_n;
+  logic signed [29:0] part_low;
+  logic signed [29:0] part_high;
   logic signed [33:0] part;
+  logic               half_valid;
+  logic               half_first;
+  logic [1:0]         half_slice;
+  logic               half_subtract;
+  logic               half_end;
+  logic               half_n;
   logic               part_valid;
   logic               part_first;
   logic [1:0]         part_slice;
@@ -410,10 +469,12 @@ module select_unit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mul_valid <= 1'b0;
+      half_valid <= 1'b0;
       part_valid <= 1'b0;
     end else begin
       mul_valid <= det_run;
-      part_valid <= mul_valid;
+      half_valid <= mul_valid;
+      part_valid <= half_valid;
     end
   end
 
@@ -430,12 +491,20 @@ module select_unit (
     mul_subtract <= (product_index != 3'd0) && (product_index != 3'd3);
     mul_end <= (det_step == 5'd11) || (det_step == 5'd23);
     mul_n <= det_step > 5'd11;
-    part <= 34'(mul_a * mul_b);
-    part_first <= mul_first;
-    part_slice <= mul_slice;
-    part_subtract <= mul_subtract;
-    part_end <= mul_end;
-    part_n <= mul_n;
+    // the 26 x 8 product is taken as two 26 x 4 halves, added in the next stage
+    part_low <= 30'(mul_a * $signed({1'b0, mul_b[3:0]}));
+    part_high <= 30'(mul_a * $signed(mul_b[7:4]));
+    half_first <= mul_first;
+    half_slice <= mul_slice;
+    half_subtract <= mul_subtract;
+    half_end <= mul_end;
+    half_n <= mul_n;
+    part <= (34'(part_high) <<< 4) + 34'(part_low);
+    part_first <= half_first;
+    part_slice <= half_slice;
+    part_subtract <= half_subtract;
+    part_end <= half_end;
+    part_n <= half_n;
   end
 
   logic signed [53:0] det_sum;
@@ -530,7 +599,8 @@ module select_unit (
   logic [1:0]         choose_k;
   logic signed [49:0] smax_shifted;
 
-  assign pipe_busy = program_run || alu_valid || det_start || det_run || mul_valid || part_valid || term_valid
+  assign pipe_busy = program_run || operand_valid || alu_valid || det_start || det_run || mul_valid || half_valid
+                     || part_valid || term_valid
                      || det_valid || align_valid;
 
   always_ff @(posedge clk) begin
@@ -562,7 +632,16 @@ module select_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic partner_clk;
+
+  clock_gate u_partner_gate (
+    .clk(clk),
+    .enable(engine_start || align_valid || choose_run),
+    .test_enable(scan_en),
+    .gated_clk(partner_clk)
+  );
+
+  always_ff @(posedge partner_clk) begin
     if (engine_start) begin
       for (int k = 0; k < 4; k++) begin
         partner_sum[k] <= 58'sd0;
@@ -596,9 +675,7 @@ module select_unit (
 
   always_comb begin
     for (int s = 0; s < 9; s++) begin
-      sb_rank1[2 * s +: 2] = rank1_i2[s];
       sb_rank2[s] = best_n[s][partner];
-      sb_power[32 * s +: 32] = rank1_power[s];
     end
   end
 

@@ -306,6 +306,7 @@ module winchcombe #(
   select_unit u_select (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .engine_start(engine_start),
     .cfg_layout(cfg_layout),
     .set_exp(set_exp),
