@@ -1,6 +1,6 @@
 // Winchcombe-CSI: Type I CSI search engine for 32-port CSI-RS
 module winchcombe #(
-  parameter int ENGINE_LANES = 4
+  parameter int ENGINE_LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,101 @@
+# winchcombe build: model, testbench and the implementation flow
+
+ENGINE_LANES ?= 3
+CLOCK_PERIOD_PS := 943
+THREADS ?= 4
+
+FLOW_DIR := build/flow
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= python3
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SETUP := flow/setup.tcl
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export THREADS
+export TMPDIR := /tmp
+
+.PHONY: all synth floorplan scan place model check early test clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+include tb/bench.mk
+
+# Content hashes
+# A stage reruns only when the content of its inputs changes. Each stage
+# depends on a hash file that is rewritten only when the hash differs, so a
+# touched but unchanged file, or an upstream stage that gives the same
+# output, costs nothing.
+define stage_hash
+$(FLOW_DIR)/$(1).hash: FORCE | $(LOG_DIR) $(REPORT_DIR)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(LOG_DIR) $(REPORT_DIR):
+	mkdir -p $@
+
+# Stages
+# Each script reads env IN and writes env OUT. A failed stage prints the end
+# of its log.
+run_stage = IN=$(2) OUT=$(3) $(OPENROAD) -no_init -exit $(1) > $(LOG_DIR)/$(4).log 2>&1 || \
+  { tail -n 40 $(LOG_DIR)/$(4).log; exit 1; }
+
+$(eval $(call stage_hash,1_synth,$(RTL) flow/synth.tcl,ENGINE_LANES=$(ENGINE_LANES) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)))
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
+	OUT=$@ ENGINE_LANES=$(ENGINE_LANES) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(YOSYS) -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || \
+	  { tail -n 40 $(LOG_DIR)/1_synth.log; exit 1; }
+	@cat $(REPORT_DIR)/synth_units.txt
+
+$(FLOW_DIR)/reports/synchronizers.txt: $(FLOW_DIR)/1_synth.v
+
+$(eval $(call stage_hash,2_floorplan,$(FLOW_DIR)/1_synth.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl,))
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
+	$(call run_stage,flow/floorplan.tcl,$(FLOW_DIR)/1_synth.v,$@,2_floorplan)
+
+$(eval $(call stage_hash,3_scan,$(FLOW_DIR)/2_floorplan.odb $(REPORT_DIR)/synchronizers.txt $(SETUP) flow/scan.tcl,))
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.hash
+	SYNCHRONIZERS=$(REPORT_DIR)/synchronizers.txt \
+	  $(call run_stage,flow/scan.tcl,$(FLOW_DIR)/2_floorplan.odb,$@,3_scan)
+
+$(eval $(call stage_hash,4_place,$(FLOW_DIR)/3_scan.odb $(SETUP) flow/place.tcl flow/stitch.tcl sdc/flow.sdc,))
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
+	$(call run_stage,flow/place.tcl,$(FLOW_DIR)/3_scan.odb,$@,4_place)
+
+# The hash rules run first, so that a stage sees its upstream output rebuilt.
+$(FLOW_DIR)/2_floorplan.hash: $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/3_scan.hash: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/4_place.hash: $(FLOW_DIR)/3_scan.odb
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+scan: $(FLOW_DIR)/3_scan.odb
+place: $(FLOW_DIR)/4_place.odb
+
+# Reference model cases
+model:
+	$(PYTHON) model/gen_cases.py
+
+# Placed design against the floorplan and scan targets
+check: $(FLOW_DIR)/4_place.odb
+	$(OPENROAD) -python -exit flow/check_plan.py $(FLOW_DIR) > $(LOG_DIR)/check_plan.log 2>&1 || \
+	  { tail -n 40 $(LOG_DIR)/check_plan.log; exit 1; }
+	@tail -n 20 $(LOG_DIR)/check_plan.log
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.early \
+	  --early $(FLOW_DIR)/4_place.odb
+
+test: bench check early
+
+clean:
+	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff
+
+FORCE:

@@ -1,0 +1,64 @@
+# winchcombe, revision A
+include = "signoff/winchcombe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/7_finish.odb"
+gds = "build/flow/7_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and the scan ports are tied off in the RTL"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.req_q"]
+reason = "configuration request, a level held until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.snapshot_q"]
+to = ["u_cfg_sync.received_q"]
+reason = "the snapshot is held from before the request rises until the acknowledge returns, and the received copy is clocked only while the synchronized request is high"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.ack_q", "u_cfg_sync.loaded_q", "u_cfg_sync.busy_q"]
+reason = "handshake acknowledge and status levels read by the ring registers"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins that assert asynchronously and are released through a two-flop reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while it shifts"
+
+# Functional inputs during shift
+[[crossing]]
+scheme = "other"
+from = ["ce_valid", "ce_data", "ce_prb", "ce_ant", "ce_group", "ce_exp", "ce_first", "ce_last", "rpt_ready", "ring_in_valid", "ring_in_data", "ring_in_first", "ring_out_ready"]
+modes = ["shift"]
+reason = "every scan flop takes SI while scan_en is high, so no functional input is captured, and the tester holds them steady"
