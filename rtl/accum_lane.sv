@@ -1,8 +1,8 @@
 // One accumulation lane: it adds conj(h_i) h_j, scaled to the set's exponent, into one stored entry.
 // The 10x10 complex product takes two stages (four real products, then their sum and difference
-// shifted right by the pass's product shift). The third stage shifts the old entry, applies the late
-// halving that the scale flag selects, adds, and registers whether a result lies outside the square
-// region. Each lane keeps its own copy of the pass controls to keep their fanout local.
+// shifted right by the pass's product shift). The third stage aligns the old entry through one-hot
+// source selects decoded when the pass controls load, applies the late halving and adds. The square
+// detector works on the registered top two bits of each result in the write cycle, out of the add stage.
 module accum_lane (
   input  logic        clk,
   input  logic        scan_en,
@@ -17,7 +17,7 @@ module accum_lane (
   input  logic        zero_entry,
   input  logic [31:0] entry_in,
   output logic [31:0] entry_out,
-  output logic        outside_q
+  output logic        outside
 );
 
   logic gated_clk;
@@ -30,19 +30,22 @@ module accum_lane (
   );
 
   // pass controls, loaded as the pass reaches the stage that uses them
-  logic [4:0] product_shift_q;
-  logic [3:0] entry_shift_q;
-  logic       halve_product_q;
-  logic       zero_entry_q;
+  logic [4:0]  product_shift_q;
+  logic [15:0] source_select_q;
+  logic [15:0] sign_fill_q;
+  logic        halve_product_q;
 
+  // bit i of the aligned entry is bit i + shift of the old one, or its sign bit past the top
   always_ff @(posedge gated_clk) begin
     if (load_product_shift) begin
       product_shift_q <= product_shift;
     end
     if (load_add_controls) begin
-      entry_shift_q <= entry_shift;
+      for (int offset = 0; offset < 16; offset++) begin
+        source_select_q[offset] <= !zero_entry & (entry_shift == 4'(offset));
+        sign_fill_q[offset] <= !zero_entry & (5'(offset) + 5'(entry_shift) >= 5'd15);
+      end
       halve_product_q <= halve_product;
-      zero_entry_q <= zero_entry;
     end
   end
 
@@ -87,9 +90,18 @@ module accum_lane (
     scaled_im_q <= 16'(product_im >>> product_shift_q);
   end
 
-  // shift, add, detect
-  logic signed [15:0] old_re;
-  logic signed [15:0] old_im;
+  // align, add
+  function automatic logic [15:0] align(input logic [15:0] value, input logic [15:0] select, input logic [15:0] fill);
+    logic [15:0] aligned;
+    for (int position = 0; position < 16; position++) begin
+      aligned[position] = fill[position] & value[15];
+      for (int offset = 0; position + offset < 15; offset++) begin
+        aligned[position] = aligned[position] | (select[offset] & value[position + offset]);
+      end
+    end
+    align = aligned;
+  endfunction
+
   logic signed [15:0] aligned_re;
   logic signed [15:0] aligned_im;
   logic signed [15:0] term_re;
@@ -97,10 +109,8 @@ module accum_lane (
   logic signed [15:0] sum_re;
   logic signed [15:0] sum_im;
 
-  assign old_re = entry_in[15:0];
-  assign old_im = entry_in[31:16];
-  assign aligned_re = zero_entry_q ? 16'sd0 : old_re >>> entry_shift_q;
-  assign aligned_im = zero_entry_q ? 16'sd0 : old_im >>> entry_shift_q;
+  assign aligned_re = align(entry_in[15:0], source_select_q, sign_fill_q);
+  assign aligned_im = align(entry_in[31:16], source_select_q, sign_fill_q);
   assign term_re = halve_product_q ? scaled_re_q >>> 1 : scaled_re_q;
   assign term_im = halve_product_q ? scaled_im_q >>> 1 : scaled_im_q;
   assign sum_re = aligned_re + term_re;
@@ -108,8 +118,15 @@ module accum_lane (
 
   assign entry_out = {sum_im, sum_re};
 
+  // square detector, one cycle after the add
+  logic [1:0] top_re_q;
+  logic [1:0] top_im_q;
+
   always_ff @(posedge gated_clk) begin
-    outside_q <= (sum_re[15] ^ sum_re[14]) | (sum_im[15] ^ sum_im[14]);
+    top_re_q <= sum_re[15:14];
+    top_im_q <= sum_im[15:14];
   end
+
+  assign outside = (top_re_q[1] ^ top_re_q[0]) | (top_im_q[1] ^ top_im_q[0]);
 
 endmodule

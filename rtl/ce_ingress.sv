@@ -1,8 +1,8 @@
 // Channel-estimate ingress. Beats land in a clock-gated input register whose ready is predicted one
 // cycle ahead, and are assembled by port group into the fill buffer under the occasion and vector
-// rules. A complete, in-range vector is copied into the work buffer when its pass starts, so the
-// lanes only ever read the work buffer, and each lane operand is aligned to the vector exponent on
-// the way out with a rounding right shift.
+// rules. A complete, in-range vector is copied into the work buffer when its pass starts, aligned to
+// the vector exponent with a rounding right shift on the way in, so the lanes only ever read the
+// work buffer and their operand select is a plain multiplexer.
 module ce_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -121,6 +121,18 @@ module ce_ingress (
   assign max_low = (fill_exp[0] > fill_exp[1]) ? fill_exp[0] : fill_exp[1];
   assign max_high = (fill_exp[2] > beat_exp_q) ? fill_exp[2] : beat_exp_q;
   assign max_all = (max_low > max_high) ? max_low : max_high;
+
+  // alignment shift of each group, kept with the vector
+  logic [3:0] align_shift_q [4];
+
+  always_ff @(posedge clk) begin
+    if (complete & in_range) begin
+      align_shift_q[0] <= max_all - fill_exp[0];
+      align_shift_q[1] <= max_all - fill_exp[1];
+      align_shift_q[2] <= max_all - fill_exp[2];
+      align_shift_q[3] <= max_all - beat_exp_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,30 +258,6 @@ module ce_ingress (
     end
   end
 
-  // work buffer, loaded when a pass starts
-  logic         work_clk;
-  logic [19:0]  work_sample_q [32];
-  logic [3:0]   work_shift_q [4];
-
-  clock_gate u_work_gate (
-    .clk(clk),
-    .enable(vector_take),
-    .test_enable(scan_en),
-    .gated_clk(work_clk)
-  );
-
-  for (genvar p = 0; p < 32; p++) begin : g_work
-    always_ff @(posedge work_clk) begin
-      work_sample_q[p] <= fill_data[p / 8][20 * (p % 8) +: 20];
-    end
-  end
-
-  for (genvar g = 0; g < 4; g++) begin : g_shift
-    always_ff @(posedge work_clk) begin
-      work_shift_q[g] <= vector_exponent - fill_exp[g];
-    end
-  end
-
   // round_shift(x, s) = (x + 2^(s-1)) >>> s, computed as ((x >>> (s-1)) + 1) >>> 1
   function automatic logic [9:0] round_shift(input logic [9:0] value, input logic [3:0] shift);
     logic signed [10:0] partial;
@@ -283,14 +271,33 @@ module ce_ingress (
     end
   endfunction
 
+  // work buffer, loaded aligned when a pass starts
+  logic        work_clk;
+  logic [19:0] work_sample_q [32];
+
+  clock_gate u_work_gate (
+    .clk(clk),
+    .enable(vector_take),
+    .test_enable(scan_en),
+    .gated_clk(work_clk)
+  );
+
+  for (genvar p = 0; p < 32; p++) begin : g_work
+    logic [19:0] raw;
+
+    assign raw = fill_data[p / 8][20 * (p % 8) +: 20];
+
+    always_ff @(posedge work_clk) begin
+      work_sample_q[p] <= {round_shift(raw[19:10], align_shift_q[p / 8]), round_shift(raw[9:0], align_shift_q[p / 8])};
+    end
+  end
+
   // lane operands, an AND-OR select over the 32 ports of the work buffer
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [4:0]  row_port;
     logic [4:0]  column_port;
     logic [19:0] row_raw;
     logic [19:0] column_raw;
-    logic [3:0]  row_shift;
-    logic [3:0]  column_shift;
 
     assign row_port = {row_upper, lane_row[4 * lane +: 4]};
     assign column_port = {column_upper, lane_column[4 * lane +: 4]};
@@ -304,11 +311,8 @@ module ce_ingress (
       end
     end
 
-    assign row_shift = work_shift_q[row_port[4:3]];
-    assign column_shift = work_shift_q[column_port[4:3]];
-
-    assign lane_row_sample[20 * lane +: 20] = {round_shift(row_raw[19:10], row_shift), round_shift(row_raw[9:0], row_shift)};
-    assign lane_column_sample[20 * lane +: 20] = {round_shift(column_raw[19:10], column_shift), round_shift(column_raw[9:0], column_shift)};
+    assign lane_row_sample[20 * lane +: 20] = row_raw;
+    assign lane_column_sample[20 * lane +: 20] = column_raw;
   end
 
 endmodule

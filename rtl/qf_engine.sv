@@ -847,10 +847,10 @@ module qf_engine #(
     end
   end
 
-  // Accumulator tags, stages 1 to 10
+  // Accumulator tags, stages 1 to 13
 
   localparam int TAG_WIDTH = 15;
-  localparam int TAG_STAGES = 10;
+  localparam int TAG_STAGES = 13;
 
   logic [TAG_WIDTH-1:0] issue_tag;
   logic [TAG_WIDTH-1:0] tag [1:TAG_STAGES];
@@ -911,7 +911,7 @@ module qf_engine #(
   logic [5:0] p_phase1 [3:5][LANES];
   logic [LANES-1:0] p_use [2:5];
   logic [LANES-1:0] p_cross [2:5];
-  logic [LANES-1:0] p_double [2:7];
+  logic [LANES-1:0] p_double [2:5];
 
   always_ff @(posedge lane_clk) begin
     for (int k = 0; k < LANES; k++) begin
@@ -931,7 +931,7 @@ module qf_engine #(
       p_use[n] <= p_use[n - 1];
       p_cross[n] <= p_cross[n - 1];
     end
-    for (int n = 3; n <= 7; n++) begin
+    for (int n = 3; n <= 5; n++) begin
       p_double[n] <= p_double[n - 1];
     end
   end
@@ -1015,14 +1015,17 @@ module qf_engine #(
     end
   end
 
-  // Stage 6: operand registers; stage 7: split products; stage 8: lane products
+  // Stage 6: operand registers, doubled where the form needs it; stage 7: operand slice products;
+  // stage 8: slice pairs; stage 9: lane products
 
-  logic signed [19:0] op_re [LANES];
-  logic signed [19:0] op_im [LANES];
+  logic signed [20:0] op_re [LANES];
+  logic signed [20:0] op_im [LANES];
   logic signed [16:0] op_u [LANES];
   logic signed [16:0] op_v [LANES];
   logic signed [16:0] op_w [LANES];
   logic signed [16:0] op_x [LANES];
+  logic signed [23:0] slice_re [LANES][4];
+  logic signed [23:0] slice_im [LANES][4];
   logic signed [29:0] part_re_high [LANES];
   logic signed [29:0] part_re_low [LANES];
   logic signed [29:0] part_im_high [LANES];
@@ -1032,8 +1035,8 @@ module qf_engine #(
 
   always_ff @(posedge lane_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      op_re[k] <= operand_re[k];
-      op_im[k] <= operand_im[k];
+      op_re[k] <= p_double[5][k] ? (21'(operand_re[k]) <<< 1) : 21'(operand_re[k]);
+      op_im[k] <= p_double[5][k] ? (21'(operand_im[k]) <<< 1) : 21'(operand_im[k]);
       op_u[k] <= matrix_u[k];
       op_v[k] <= matrix_v[k];
       op_w[k] <= matrix_w[k];
@@ -1041,28 +1044,38 @@ module qf_engine #(
     end
   end
 
-  // each 20 x 17 multiply is split on the coefficient byte boundary across two stages
+  // each 21 x 17 multiply is taken in 5-bit slices of the operand (the top slice of 6 bits carries
+  // the sign), so a stage holds either a narrow multiply or one short add
   always_ff @(posedge lane_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      part_re_high[k] <= 30'(op_re[k] * $signed(op_u[k][16:8])) + 30'(op_im[k] * $signed(op_v[k][16:8]));
-      part_re_low[k] <= 30'(op_re[k] * $signed({1'b0, op_u[k][7:0]})) + 30'(op_im[k] * $signed({1'b0, op_v[k][7:0]}));
-      part_im_high[k] <= 30'(op_re[k] * $signed(op_w[k][16:8])) + 30'(op_im[k] * $signed(op_x[k][16:8]));
-      part_im_low[k] <= 30'(op_re[k] * $signed({1'b0, op_w[k][7:0]})) + 30'(op_im[k] * $signed({1'b0, op_x[k][7:0]}));
+      for (int i = 0; i < 3; i++) begin
+        slice_re[k][i] <= 24'($signed({1'b0, op_re[k][5 * i +: 5]}) * op_u[k])
+                          + 24'($signed({1'b0, op_im[k][5 * i +: 5]}) * op_v[k]);
+        slice_im[k][i] <= 24'($signed({1'b0, op_re[k][5 * i +: 5]}) * op_w[k])
+                          + 24'($signed({1'b0, op_im[k][5 * i +: 5]}) * op_x[k]);
+      end
+      slice_re[k][3] <= 24'($signed(op_re[k][20:15]) * op_u[k]) + 24'($signed(op_im[k][20:15]) * op_v[k]);
+      slice_im[k][3] <= 24'($signed(op_re[k][20:15]) * op_w[k]) + 24'($signed(op_im[k][20:15]) * op_x[k]);
     end
   end
 
   always_ff @(posedge lane_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      logic signed [37:0] full_re;
-      logic signed [37:0] full_im;
-      full_re = (38'(part_re_high[k]) <<< 8) + 38'(part_re_low[k]);
-      full_im = (38'(part_im_high[k]) <<< 8) + 38'(part_im_low[k]);
-      product_re[k] <= p_double[7][k] ? 36'(full_re <<< 1) : 36'(full_re);
-      product_im[k] <= p_double[7][k] ? 36'(full_im <<< 1) : 36'(full_im);
+      part_re_high[k] <= (30'(slice_re[k][3]) <<< 5) + 30'(slice_re[k][2]);
+      part_re_low[k] <= (30'(slice_re[k][1]) <<< 5) + 30'(slice_re[k][0]);
+      part_im_high[k] <= (30'(slice_im[k][3]) <<< 5) + 30'(slice_im[k][2]);
+      part_im_low[k] <= (30'(slice_im[k][1]) <<< 5) + 30'(slice_im[k][0]);
     end
   end
 
-  // Stages 9 and 10: adder tree
+  always_ff @(posedge lane_clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      product_re[k] <= (36'(part_re_high[k]) <<< 10) + 36'(part_re_low[k]);
+      product_im[k] <= (36'(part_im_high[k]) <<< 10) + 36'(part_im_low[k]);
+    end
+  end
+
+  // Stages 10 and 11: adder tree
 
   localparam int PAIRS = (LANES + 1) / 2;
 
@@ -1096,8 +1109,26 @@ module qf_engine #(
     tree_im <= sum_im;
   end
 
-  // Stage 11: accumulator
+  // Stage 12: signed terms; stages 13 and 14: accumulator
+  // The accumulator adds its low 21 bits a stage ahead of its high bits, with the carry between them
+  // registered, and the low half waits one stage so that both halves show the same sum.
 
+  logic signed [41:0] term_re;
+  logic signed [41:0] term_im;
+  logic               term_carry_re;
+  logic               term_carry_im;
+  logic [20:0]        acc_low_re;
+  logic [20:0]        acc_low_im;
+  logic               acc_carry_re;
+  logic               acc_carry_im;
+  logic signed [20:0] acc_high_re;
+  logic signed [20:0] acc_high_im;
+  logic signed [20:0] term_high_re;
+  logic signed [20:0] term_high_im;
+  logic signed [20:0] start_high;
+  logic               high_first;
+  logic [20:0]        low_re;
+  logic [20:0]        low_im;
   logic signed [41:0] acc_re;
   logic signed [41:0] acc_im;
   logic [9:0]         res_tag;
@@ -1108,14 +1139,40 @@ module qf_engine #(
   logic tag_negate1;
   logic tag_init_trace;
 
-  assign {tag_first, tag_last, tag_negate0, tag_negate1, tag_init_trace} = tag[TAG_STAGES][14:10];
+  assign {tag_negate0, tag_negate1} = tag[TAG_STAGES - 2][12:11];
+  assign {tag_first, tag_init_trace} = {tag[TAG_STAGES - 1][14], tag[TAG_STAGES - 1][10]};
+  assign tag_last = tag[TAG_STAGES][13];
+
+  // a negated term is inverted here and takes its carry in the low add
+  always_ff @(posedge lane_clk) begin
+    term_re <= tag_negate0 ? ~42'(tree_re) : 42'(tree_re);
+    term_im <= tag_negate1 ? ~42'(tree_im) : 42'(tree_im);
+    term_carry_re <= tag_negate0;
+    term_carry_im <= tag_negate1;
+  end
 
   always_ff @(posedge lane_clk) begin
     logic signed [41:0] start;
     start = tag_init_trace ? (42'(trace) <<< 14) : 42'sd0;
-    acc_re <= (tag_first ? start : acc_re) + (tag_negate0 ? -42'(tree_re) : 42'(tree_re));
-    acc_im <= (tag_first ? start : acc_im) + (tag_negate1 ? -42'(tree_im) : 42'(tree_im));
+    {acc_carry_re, acc_low_re} <= 22'(tag_first ? start[20:0] : acc_low_re) + 22'(term_re[20:0])
+                                  + 22'(term_carry_re);
+    {acc_carry_im, acc_low_im} <= 22'(tag_first ? start[20:0] : acc_low_im) + 22'(term_im[20:0])
+                                  + 22'(term_carry_im);
+    term_high_re <= term_re[41:21];
+    term_high_im <= term_im[41:21];
+    start_high <= start[41:21];
+    high_first <= tag_first;
   end
+
+  always_ff @(posedge lane_clk) begin
+    acc_high_re <= (high_first ? start_high : acc_high_re) + term_high_re + 21'(acc_carry_re);
+    acc_high_im <= (high_first ? start_high : acc_high_im) + term_high_im + 21'(acc_carry_im);
+    low_re <= acc_low_re;
+    low_im <= acc_low_im;
+  end
+
+  assign acc_re = {acc_high_re, low_re};
+  assign acc_im = {acc_high_im, low_im};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

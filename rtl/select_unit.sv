@@ -130,7 +130,6 @@ module select_unit (
   logic [3:0]         program_step;
   logic [1:0]         program_k;
   logic [3:0]         program_set;
-  logic signed [41:0] alu_sum;
   logic               alu_valid;
   logic [3:0]         alu_step;
   logic signed [41:0] alu_result;
@@ -283,22 +282,36 @@ module select_unit (
     end
   end
 
-  assign alu_sum = alu_a + alu_b + 42'(alu_carry);
+  // the add takes the low 21 bits in one cycle and the high bits with the carry in the next
+  logic               low_valid;
+  logic [3:0]         low_step;
+  logic [20:0]        low_result;
+  logic               low_carry;
+  logic signed [20:0] upper_a;
+  logic signed [20:0] upper_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
+      low_valid <= 1'b0;
       alu_valid <= 1'b0;
     end else begin
       operand_valid <= program_run;
-      alu_valid <= operand_valid;
+      low_valid <= operand_valid;
+      alu_valid <= low_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      alu_result <= alu_sum;
-      alu_step <= operand_step;
+      {low_carry, low_result} <= 22'(alu_a[20:0]) + 22'(alu_b[20:0]) + 22'(alu_carry);
+      upper_a <= alu_a[41:21];
+      upper_b <= alu_b[41:21];
+      low_step <= operand_step;
+    end
+    if (low_valid) begin
+      alu_result <= {upper_a + upper_b + 21'(low_carry), low_result};
+      alu_step <= low_step;
     end
   end
 
@@ -450,6 +463,13 @@ module select_unit (
   logic               mul_subtract;
   logic               mul_end;
   logic               mul_n;
+  logic signed [27:0] quarter [4];
+  logic               quarter_valid;
+  logic               quarter_first;
+  logic [1:0]         quarter_slice;
+  logic               quarter_subtract;
+  logic               quarter_end;
+  logic               quarter_n;
   logic signed [29:0] part_low;
   logic signed [29:0] part_high;
   logic signed [33:0] part;
@@ -473,7 +493,8 @@ module select_unit (
       part_valid <= 1'b0;
     end else begin
       mul_valid <= det_run;
-      half_valid <= mul_valid;
+      quarter_valid <= mul_valid;
+      half_valid <= quarter_valid;
       part_valid <= half_valid;
     end
   end
@@ -491,14 +512,23 @@ module select_unit (
     mul_subtract <= (product_index != 3'd0) && (product_index != 3'd3);
     mul_end <= (det_step == 5'd11) || (det_step == 5'd23);
     mul_n <= det_step > 5'd11;
-    // the 26 x 8 product is taken as two 26 x 4 halves, added in the next stage
-    part_low <= 30'(mul_a * $signed({1'b0, mul_b[3:0]}));
-    part_high <= 30'(mul_a * $signed(mul_b[7:4]));
-    half_first <= mul_first;
-    half_slice <= mul_slice;
-    half_subtract <= mul_subtract;
-    half_end <= mul_end;
-    half_n <= mul_n;
+    // the 26 x 8 product is taken as four 26 x 2 quarters, then two halves
+    for (int i = 0; i < 3; i++) begin
+      quarter[i] <= 28'(mul_a * $signed({1'b0, mul_b[2 * i +: 2]}));
+    end
+    quarter[3] <= 28'(mul_a * $signed(mul_b[7:6]));
+    quarter_first <= mul_first;
+    quarter_slice <= mul_slice;
+    quarter_subtract <= mul_subtract;
+    quarter_end <= mul_end;
+    quarter_n <= mul_n;
+    part_low <= (30'(quarter[1]) <<< 2) + 30'(quarter[0]);
+    part_high <= (30'(quarter[3]) <<< 2) + 30'(quarter[2]);
+    half_first <= quarter_first;
+    half_slice <= quarter_slice;
+    half_subtract <= quarter_subtract;
+    half_end <= quarter_end;
+    half_n <= quarter_n;
     part <= (34'(part_high) <<< 4) + 34'(part_low);
     part_first <= half_first;
     part_slice <= half_slice;
@@ -509,12 +539,13 @@ module select_unit (
 
   logic signed [53:0] det_sum;
   logic signed [53:0] det_best;
-  logic signed [53:0] det_next;
   logic               det_valid;
+  logic               max_valid;
   logic               align_valid;
   logic [5:0]         align_gap;
   logic [5:0]         det_exp;
   logic signed [53:0] det_max;
+  logic               det_greater;
   logic signed [53:0] det_shifted;
   logic signed [53:0] det_aligned;
 
@@ -544,26 +575,54 @@ module select_unit (
     term_n <= part_n;
   end
 
-  always_comb begin
-    logic signed [53:0] start;
-    start = term_first ? 54'sd0 : det_sum;
-    det_next = start + term + 54'(term_carry);
+  // Determinant sum in two 27-bit halves, the high half a cycle behind the low half
+  logic [26:0]        sum_low;
+  logic               sum_carry;
+  logic signed [26:0] sum_high;
+  logic [26:0]        low_sum;
+  logic signed [26:0] high_term;
+  logic signed [26:0] high_next;
+  logic               high_valid;
+  logic               high_first;
+  logic               high_end;
+  logic               high_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_valid <= 1'b0;
+    end else begin
+      high_valid <= term_valid;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      {sum_carry, sum_low} <= 28'(term_first ? 27'd0 : sum_low) + 28'(term[26:0]) + 28'(term_carry);
+      high_term <= term[53:27];
+    end
+    high_first <= term_first;
+    high_end <= term_end;
+    high_n <= term_n;
+  end
+
+  assign high_next = (high_first ? 27'sd0 : sum_high) + high_term + 27'(sum_carry);
 
   // the alignment shift 2 (Emax - E_s) is even, and from 54 up every shift gives the sign
   assign det_exp = set_exp[6 * det_set +: 6];
   assign align_gap = eng_emax - det_exp;
-  assign det_max = (det_sum > det_best) ? det_sum : det_best;
   assign det_shifted = det_max >>> {align_gap[4:0], 1'b0};
   assign det_aligned = (align_gap > 6'd26) ? $signed({54{det_max[53]}}) : det_shifted;
+  assign det_greater = det_sum > det_best;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       det_valid <= 1'b0;
+      max_valid <= 1'b0;
       align_valid <= 1'b0;
     end else begin
-      det_valid <= term_valid && term_end && term_n;
-      align_valid <= det_valid;
+      det_valid <= high_valid && high_end && high_n;
+      max_valid <= det_valid;
+      align_valid <= max_valid;
     end
   end
 
@@ -571,21 +630,27 @@ module select_unit (
 
   // det_best takes det(k, 0), then the better of the two, aligned
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      det_sum <= det_next;
+    if (high_valid) begin
+      sum_high <= high_next;
+      low_sum <= sum_low;
     end
-    if (term_valid && term_end && !term_n) begin
-      det_best <= det_next;
+    if (high_valid && high_end && !high_n) begin
+      det_best <= {high_next, sum_low};
     end
     if (det_valid) begin
-      det_best <= det_aligned;
+      det_max <= det_greater ? det_sum : det_best;
       for (int s = 0; s < 9; s++) begin
         if (det_set == 4'(s)) begin
-          best_n[s][det_k] <= det_sum > det_best;
+          best_n[s][det_k] <= det_greater;
         end
       end
     end
+    if (max_valid) begin
+      det_best <= det_aligned;
+    end
   end
+
+  assign det_sum = {sum_high, low_sum};
 
   // Partner sums
   // The determinants come in partner order 0 to 3 for every subband, so the sums form a ring: the
@@ -596,12 +661,38 @@ module select_unit (
   logic               done_pending;
   logic               pipe_busy;
   logic               choose_run;
+  logic               choose_act;
   logic [1:0]         choose_k;
+  logic               ring_pending;
+  logic               ring_carry;
+  logic signed [28:0] ring_term;
+  logic               upper_greater;
+  logic               upper_equal;
+  logic               lower_greater;
+  logic               partner_greater;
   logic signed [49:0] smax_shifted;
 
-  assign pipe_busy = program_run || operand_valid || alu_valid || det_start || det_run || mul_valid || half_valid
-                     || part_valid || term_valid
-                     || det_valid || align_valid;
+  assign pipe_busy = program_run || operand_valid || low_valid || alu_valid || det_start || det_run || mul_valid
+                     || quarter_valid || half_valid || part_valid || term_valid || high_valid
+                     || det_valid || max_valid || align_valid || ring_pending;
+
+  // the choice compares in one cycle and acts in the next
+  assign partner_greater = upper_greater || (upper_equal && lower_greater);
+
+  always_ff @(posedge clk) begin
+    upper_greater <= $signed(partner_sum[1][57:29]) > $signed(partner_sum[0][57:29]);
+    upper_equal <= partner_sum[1][57:29] == partner_sum[0][57:29];
+    lower_greater <= partner_sum[1][28:0] > partner_sum[0][28:0];
+  end
+
+  // the high half of the ring add follows a cycle after the low half
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_pending <= 1'b0;
+    end else begin
+      ring_pending <= align_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -610,8 +701,9 @@ module select_unit (
       choose_k <= 2'd0;
       sel_done <= 1'b0;
       partner <= 2'd0;
+      choose_act <= 1'b0;
     end else begin
-      sel_done <= choose_run && choose_k == 2'd3;
+      sel_done <= choose_act && choose_k == 2'd3;
       if (engine_start) begin
         done_pending <= 1'b0;
       end else if (eng_done) begin
@@ -623,7 +715,10 @@ module select_unit (
         partner <= 2'd0;
       end
       if (choose_run) begin
-        if (partner_sum[1] > partner_sum[0]) begin
+        choose_act <= !choose_act;
+      end
+      if (choose_act) begin
+        if (partner_greater) begin
           partner <= choose_k;
         end
         choose_k <= choose_k + 2'd1;
@@ -636,7 +731,7 @@ module select_unit (
 
   clock_gate u_partner_gate (
     .clk(clk),
-    .enable(engine_start || align_valid || choose_run),
+    .enable(engine_start || align_valid || ring_pending || choose_act),
     .test_enable(scan_en),
     .gated_clk(partner_clk)
   );
@@ -650,9 +745,13 @@ module select_unit (
       partner_sum[0] <= partner_sum[1];
       partner_sum[1] <= partner_sum[2];
       partner_sum[2] <= partner_sum[3];
-      partner_sum[3] <= partner_sum[0] + 58'(det_best);
-    end else if (choose_run) begin
-      if (partner_sum[1] > partner_sum[0]) begin
+      partner_sum[3][57:29] <= partner_sum[0][57:29];
+      {ring_carry, partner_sum[3][28:0]} <= 30'(partner_sum[0][28:0]) + 30'(det_best[28:0]);
+      ring_term <= 29'($signed(det_best[53:29]));
+    end else if (ring_pending) begin
+      partner_sum[3][57:29] <= partner_sum[3][57:29] + ring_term + 29'(ring_carry);
+    end else if (choose_act) begin
+      if (partner_greater) begin
         partner_sum[0] <= partner_sum[1];
       end
       partner_sum[1] <= partner_sum[2];

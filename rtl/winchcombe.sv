@@ -229,7 +229,7 @@ module winchcombe #(
       .zero_entry(zero_entry),
       .entry_in(acc_rd_data[32 * lane +: 32]),
       .entry_out(acc_wr_data[32 * lane +: 32]),
-      .outside_q(lane_outside[lane])
+      .outside(lane_outside[lane])
     );
   end
 
