@@ -19,7 +19,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place model check early test clean FORCE
+.PHONY: all synth floorplan scan place model check early image test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -87,6 +87,12 @@ check: $(FLOW_DIR)/4_place.odb
 	$(OPENROAD) -python -exit flow/check_plan.py $(FLOW_DIR) > $(LOG_DIR)/check_plan.log 2>&1 || \
 	  { tail -n 40 $(LOG_DIR)/check_plan.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/check_plan.log
+
+# Picture of the placed block
+image: $(REPORT_DIR)/place.png
+$(REPORT_DIR)/place.png: $(FLOW_DIR)/4_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -exit flow/layout_image.py $< $@ > $(LOG_DIR)/image.log 2>&1 || \
+	  { tail -n 20 $(LOG_DIR)/image.log; exit 1; }
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/4_place.odb
