@@ -1,8 +1,8 @@
 # winchcombe build: model, testbench and the implementation flow
 
 ENGINE_LANES ?= 3
-CLOCK_PERIOD_PS := 943
-THREADS ?= 4
+ABC_DELAY_PS ?= 600
+THREADS ?= 8
 
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
@@ -46,9 +46,9 @@ $(LOG_DIR) $(REPORT_DIR):
 run_stage = IN=$(2) OUT=$(3) $(OPENROAD) -no_init -exit $(1) > $(LOG_DIR)/$(4).log 2>&1 || \
   { tail -n 40 $(LOG_DIR)/$(4).log; exit 1; }
 
-$(eval $(call stage_hash,1_synth,$(RTL) flow/synth.tcl,ENGINE_LANES=$(ENGINE_LANES) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)))
+$(eval $(call stage_hash,1_synth,$(RTL) flow/synth.tcl,ENGINE_LANES=$(ENGINE_LANES) ABC_DELAY_PS=$(ABC_DELAY_PS)))
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
-	OUT=$@ ENGINE_LANES=$(ENGINE_LANES) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	OUT=$@ ENGINE_LANES=$(ENGINE_LANES) ABC_DELAY_PS=$(ABC_DELAY_PS) \
 	  $(YOSYS) -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || \
 	  { tail -n 40 $(LOG_DIR)/1_synth.log; exit 1; }
 	@cat $(REPORT_DIR)/synth_units.txt

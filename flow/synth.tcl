@@ -75,7 +75,10 @@ set abc_libs {}
 foreach lib [concat $lvt_libs $slvt_libs] {
   lappend abc_libs -liberty $lib
 }
-abc -D $::env(CLOCK_PERIOD_PS) -constr $constraints {*}$abc_libs {*}$dont_use
+# abc maps for 600 ps rather than the 943 ps period. At the period it lets
+# every path with slack grow toward 943 ps, and placement, wires and scan
+# setup then missed by 164 ps; at 600 ps the placed miss was 27 ps.
+abc -D $::env(ABC_DELAY_PS) -constr $constraints {*}$abc_libs {*}$dont_use
 setundef -zero
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

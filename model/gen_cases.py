@@ -266,16 +266,27 @@ def case_layout161():
         prbs = sorted(rng.sample(range(16 * s, 16 * s + 16), 2))
         vectors += subband_vectors(rng, layout, paths, prbs)[:3]
 
+    # Odd beams reach every phase index of the coefficient table in the
+    # per-subband forms, which beams on multiples of 8 do not.
+    odd_vectors = []
+    for s, beam in ((0, 37), (2, 21)):
+        paths = random_paths(rng, layout, 2, first_beam=(beam, 0))
+        prbs = sorted(rng.sample(range(16 * s, 16 * s + 16), 2))
+        odd_vectors += subband_vectors(rng, layout, paths, prbs)[:2]
+
     stimulus = Stimulus()
     stimulus.cfg(config)
     stimulus.comment("subband 0 carries exp(-j 2 pi 8 k / 64) on both polarizations: beam l = 8, i2 = 0")
     stimulus.occasion(vectors)
+    stimulus.comment("second occasion: paths on odd beams")
+    stimulus.occasion(odd_vectors)
 
     def check(reports):
         result = reports[0].result
         require(result.beam == (8, 0), "layout161 must choose l = 8, got %s" % (result.beam,))
         require(result.subbands[0].rank1_i2 == 0, "layout161 subband 0 co-phasing")
         require(result.written_mask == 0b11111, "layout161 written sets")
+        require(reports[1].result.beam[0] % 2 == 1, "layout161 second occasion must choose an odd beam")
     return stimulus, check
 
 
