@@ -19,7 +19,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place model check early image test clean FORCE
+.PHONY: all synth floorplan scan place model model-test function check early image test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -84,6 +84,9 @@ model:
 
 # Placed design against the floorplan and scan targets
 check: $(FLOW_DIR)/4_place.odb
+	IN=$< SDC=sdc/flow.sdc $(OPENROAD) -no_init -exit flow/check_constraints.tcl > $(LOG_DIR)/check_constraints.log 2>&1 || \
+	  { tail -n 20 $(LOG_DIR)/check_constraints.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/check_constraints.log
 	$(OPENROAD) -python -exit flow/check_plan.py $(FLOW_DIR) > $(LOG_DIR)/check_plan.log 2>&1 || \
 	  { tail -n 40 $(LOG_DIR)/check_plan.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/check_plan.log
@@ -99,7 +102,16 @@ early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.early \
 	  --early $(FLOW_DIR)/4_place.odb
 
-test: bench check early
+# Reference model unit tests, including the check that tests/cases are current
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+# Sign-off function checks on the RTL: lock, design, testbench and mutants
+function:
+	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.function \
+	  --only lock,design,bench,mutants
+
+test: model-test bench function check early
 
 clean:
 	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff

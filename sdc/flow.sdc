@@ -46,6 +46,14 @@ set rpt_outputs [get_ports {rpt_valid rpt_data[*] rpt_first rpt_last}]
 set_output_delay {*}$core_outside -max 453 $rpt_outputs
 set_output_delay {*}$core_outside -min 0 $rpt_outputs
 
+# Test controls
+# Both change only between shift and capture, which the shift mode times at
+# 10 ns. Here they get the whole core cycle, which is tighter, so that their
+# trees to the 8,700 scan enables are built for the functional clock.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 0 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_first ring_out_ready}]
 set_input_delay {*}$ring_outside -max 1600 $ring_inputs
@@ -55,13 +63,14 @@ set_output_delay {*}$ring_outside -max 1600 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports
-# The shift budget of 3 ns does not fit the core period, and the port hops
-# are checked in the shift mode. Each is only bounded by one core period
-# here, with no hold check. The chain hops inside the block stay timed.
-set_max_delay 943 -from [get_ports scan_in[*]]
-set_false_path -hold -from [get_ports scan_in[*]]
-set_max_delay 943 -to [get_ports scan_out[*]]
-set_false_path -hold -to [get_ports scan_out[*]]
+# The shift budget of 3 ns at 10 ns leaves 7 ns. Here the port hops get the
+# whole core cycle instead, which is tighter, and keep their hold checks.
+set scan_inputs [get_ports scan_in[*]]
+set_input_delay {*}$core_outside -max 0 $scan_inputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set scan_outputs [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -max 0 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # Resets
 # rst_n and ring_rst_n assert asynchronously and are released through their
