@@ -279,12 +279,13 @@ starts an occasion, which means that
 
 While the occasion is open, beats assemble into vectors and each complete vector makes its pass. The
 beat with ``ce_last`` = 1 ends the occasion, whether or not it completes a vector. From that beat on
-``ce_ready`` stays low until the report's last beat is accepted. The engine starts once the last pass
-has finished, and the report follows.
+``ce_ready`` stays low until the report's last beat is accepted, and it rises again in the third cycle
+after that. The engine starts once the last pass has finished, and the report follows.
 
-``ce_ready`` may also be low in any other cycle, for example while both vector buffers are full or a
-same-subband vector waits out its gap. A source must not assume a fixed rate. Sustained vectors for
-one subband are accepted at one vector per 134 cycles or better.
+``ce_ready`` may also be low in any other cycle. For example it is low for one cycle after each beat
+with ``ce_first`` on group 0 or with ``ce_last``, and while a group 0 beat waits for the fill buffer,
+which holds a complete vector until its pass starts. A source must not assume a fixed rate. Sustained
+vectors for one subband are accepted at one vector per 134 cycles or better.
 
 Malformed input
 ---------------
@@ -300,9 +301,10 @@ Malformed input
    * - ``ce_first`` on a beat with ``ce_group`` other than 0, idle or open
      - accepted and discarded, nothing else changes, and a ``ce_last`` on that beat is ignored too
    * - ``ce_first`` on a group 0 beat while an occasion is open
-     - the open occasion is abandoned without a report, and the beat starts a new occasion. Vectors
-       not yet in a pass are dropped, ``ce_ready`` is low until the passes in flight have finished,
-       and the new occasion starts only after them.
+     - the open occasion is abandoned without a report, and the beat starts a new occasion. The
+       vector being assembled is dropped. A complete vector waiting for its pass still makes it, into
+       a set that the new occasion's start then clears. ``ce_ready`` is low until every pass has
+       finished, and the new occasion starts only after them.
    * - a group 0 beat while a vector is incomplete
      - the incomplete vector is dropped and the beat starts a new vector
    * - a beat of groups 1 to 3 out of order, or with another ``ce_prb`` or ``ce_ant`` than the group 0
@@ -335,7 +337,7 @@ A field shorter than its value takes the low bits.
    * - [63:48]
      - occasion count, 16 bits, wraps
    * - [47:46]
-     - layout code in effect (0 to 2, a configured 3 is reported as 0)
+     - layout code as configured (0 to 3, where 3 acts as 0)
    * - [45:42]
      - ``num_subbands`` in effect (1 to 9)
    * - [41:33]
@@ -362,7 +364,7 @@ A field shorter than its value takes the low bits.
    * - [63:32]
      - Qmax >>> 10, low 32 bits
    * - [31:0]
-     - Smax >>> 8, clamped to the signed 32-bit range
+     - sat32(Smax >>> 8), Smax shifted right by 8 and clamped to [-2^31, 2^31 - 1]
 
 .. list-table:: Beat 2 + s, subband s = 0 to num_subbands - 1
    :header-rows: 1
@@ -434,7 +436,8 @@ A packet is two 16-bit words, a header with ``first`` = 1 and then a data word w
      - replaces it, and the older packet is dropped
 
 The node holds a header until its data word arrives and then forwards the two in order. Each direction
-has its own valid/ready flow control. A packet's effect on a register takes place when its data word
+has its own valid/ready flow control. ``ring_in_ready`` is low while the node sends a packet, so the
+node never holds more than one packet. A packet's effect on a register takes place when its data word
 is accepted, so a read that follows a write in the ring sees the write.
 
 Registers
@@ -493,7 +496,9 @@ only while no request is up, so it never changes while the core may sample it. A
 transfer is remembered, and one more transfer starts after the current one, with CFG as it is when that
 transfer starts. Several COMMITs during one transfer give one more transfer.
 
-COMMIT bit 0 is 1 from the COMMIT write until the core has acknowledged the last transfer asked for.
+COMMIT bit 0 is 1 from the COMMIT write until the handshake of the last transfer asked for is
+complete, that is until the ring side sees the core's acknowledge fall. It is also 1 while a transfer
+is repeated after a core reset.
 When the ring reads bit 0 = 0 and bit 1 = 1, the core holds the committed configuration in its
 received copy. The configuration takes effect at the first occasion start after its transfer
 completes. A transfer that completes during an occasion changes nothing in that occasion or its report.
@@ -586,8 +591,8 @@ Requests that meet
    * - ``rpt_ready`` low
      - the report waits, beat by beat, and ``ce_ready`` stays low until the last beat is accepted
    * - ``ce_first`` with group 0 on an open occasion
-     - the open occasion is abandoned without a report and the new one starts after the passes in
-       flight
+     - the open occasion is abandoned without a report and the new one starts after every pass,
+       including that of a complete vector still waiting, has finished
    * - a header on the ring while another is held
      - the newer header replaces the older packet
    * - a core reset in mid-occasion or mid-report

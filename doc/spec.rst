@@ -5,8 +5,9 @@ Winchcombe-CSI
 Winchcombe-CSI finds the Type I single-panel precoder for 32-port NR CSI-RS. It accumulates channel
 estimates into Hermitian covariance sets for up to nine subbands, scans every oversampled 2D DFT beam
 against a polarization-summed wideband set, chooses the rank-2 partner beam and the co-phasing of each
-subband, and sends the result as a short report. It is one flat hard block in ASAP7 with about 50,000
-placed cells and twenty 128x64 two-port SRAMs, clocked at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
+subband, and sends the result as a short report. It is one flat hard block in ASAP7 with 93,006
+synthesised cells at three engine lanes and twenty 128x64 two-port SRAMs, clocked at 1.06 GHz
+(943 ps) at SS, 0.63 V, 100 C.
 The configuration arrives on a 16-bit register ring in its own 250 MHz clock.
 
 Revision A is the block as first placed. Revision B moves the channel-estimate pins to the north edge
@@ -39,57 +40,96 @@ Data flow and units
 ===================
 
 An occasion runs from a beat marked ``ce_first`` to a beat marked ``ce_last``. During accumulation
-each 32-port vector arrives as four beats of eight ports, is aligned to one exponent in a vector
-buffer, and its 528 upper-triangle products are added into the set of its subband, four entries per
+each 32-port vector arrives as four beats of eight ports, which are checked and collected in a fill
+buffer. When the vector's pass starts it is copied into a work buffer, aligned to one exponent on the
+way, and its 528 upper-triangle products are added into the set of its subband, four entries per
 cycle, 132 cycles per vector. After the last vector's pass the engine builds the wideband set, scans
-the beams, evaluates the chosen group on every subband, and the report unit sends 2 + ``num_subbands``
-beats.
+the beams, evaluates the chosen group on every subband, and the report unit sends 2 +
+``num_subbands`` beats.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 12
+   :widths: 18 70
 
    * - Unit (module)
      - Job
-     - Planned cells
    * - ``ce_ingress``
-     - skid buffer, beat checks and assembly, beat alignment, two vector buffers, PRB to subband
-       mapping
-     - 4,000
+     - input register with a predicted ready, beat checks and assembly into the fill buffer, PRB to
+       subband mapping, rounding alignment into the work buffer, lane operand select
    * - ``accum_ctrl``
      - pass schedule, word addresses, same-subband gap, per-set exponent, scale flag and written bit
-     - 1,500
    * - ``accum_lane`` x4
      - 10x10 complex product, alignment shifts, add, square-type region detector
-     - 12,000
    * - ``bank_array``
-     - twenty ``sram_2p_128x64`` wrappers, per-bank read and write registers, row select registers
-     - 6,000
+     - twenty ``sram_2p_128x64`` wrappers, per-bank enable registers, per-row address and write data
+       registers, row select registers
    * - ``qf_engine``
-     - wideband build, co-array sums, phase coefficient table, ``ENGINE_LANES`` complex multiply
-       lanes, adder tree, form accumulators
-     - 20,000 at four lanes
+     - wideband build, trace and class sums in a class store, coefficient table, ``ENGINE_LANES``
+       matrix lanes, adder tree, accumulator
    * - ``select_unit``
-     - beam argmax, rank-1 co-phasing, rank-2 determinants, partner choice
-     - 3,000
+     - beam argmax, rank-1 co-phasing, rank-2 determinants, partner sums and choice
    * - ``report_tx``
      - report beats and output registers
-     - 1,000
    * - ``ring_node``, ``cfg_sync``
      - ring protocol and registers in ``ring_clk``, configuration snapshot and handshake, status
        synchronizers
-     - 2,000
    * - ``seq_ctrl``
      - occasion sequencing, engine start, busy flags, occasion count
-     - 500
    * - wrappers
      - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``sram_2p_128x64``
-     -
 
-The total of 50,000 cells is an estimate. It is counted at the first synthesis, and ``ENGINE_LANES``
-(default 4) is then set within 3 to 6 to come nearest to it. The bank array with the accumulation lanes
-is the hardest part, because the read-modify-write loop and the scale decision must close inside the
-same-subband gap. The engine's read select and first adder levels come next.
+Size and lane count
+-------------------
+
+The statement of work plans about 50,000 cells and lets ``ENGINE_LANES`` move between 3 and 6 to come
+near it. ``ENGINE_LANES`` is 3. The table gives the plan's cells per unit against the synthesis of the
+three-lane RTL after the pipelining for placed timing. The synthesised figures include the flops and,
+for the bank array, the twenty SRAMs.
+
+.. list-table:: Cells per unit
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Unit
+     - Planned
+     - Synthesised, 3 lanes
+   * - ``qf_engine``
+     - 20,000 (four lanes)
+     - 52,207
+   * - ``accum_lane`` x4
+     - 12,000
+     - 12,477
+   * - ``ce_ingress``
+     - 4,000
+     - 11,480
+   * - ``select_unit``
+     - 3,000
+     - 10,788
+   * - ``bank_array``
+     - 6,000
+     - 3,064
+   * - ``accum_ctrl``
+     - 1,500
+     - 1,288
+   * - ``report_tx``, ``ring_node``, ``cfg_sync``, ``seq_ctrl``, wrappers
+     - 3,500
+     - 1,702
+   * - total
+     - 50,000
+     - 93,006
+
+No lane count reaches the 50,000 estimate. The first synthesis of the complete RTL gave 81,327 cells
+at three lanes and 92,295, 107,318 and 118,488 at four, five and six. Each engine lane costs about
+11,000 cells and the engine's shared part (wideband build, class store, accumulator, sweep control)
+about as much again, because the exact 42-bit forms and the rank-2 cross terms that the review added
+are far wider than the plan allowed for. The select unit and the ingress are large for the same kind
+of reason: the select unit holds about 580 flops of results that the report and the partner choice
+need, the ingress holds an input register, a four-group fill buffer and a 32-port work buffer, and
+each held flop with its hold multiplexer costs about three cells. The pipelining for placed timing
+then added about 11,700 cells, most of them in the engine and the ingress.
+
+Three lanes are the fewest allowed and come nearest the estimate, and they meet the report-time target
+(see the report-time section), so more lanes would only add cells.
 
 Number format
 =============
@@ -220,33 +260,70 @@ the south row is SRAM instance 10 + b.
 Accumulation timing
 ===================
 
+Ingress
+-------
+
+A beat is taken into an input register on a gated clock, with no skid buffer behind it. Instead
+``ce_ready`` comes from a flop whose next value predicts whether the beat being taken can leave the
+input register in the next cycle, so beats are taken at full rate in the normal case. ``ce_ready`` is
+low for one cycle after a group 0 beat with ``ce_first`` is taken and for one cycle after any beat
+with ``ce_last`` is taken. It stays low while a group 0 beat waits for the fill buffer to be emptied
+into a pass, and while a group 0 beat with ``ce_first`` waits for that and for every pass to finish.
+After a ``ce_last`` beat that ends the occasion it stays low until the report is done.
+
+Beats are collected in the fill buffer, one gated register group per port group. A complete vector in
+range stays there with its four alignment shifts until its pass starts. It is then copied into the
+work buffer and each sample part is rounded by ``round_shift`` on the way in, so the rounding is off
+the lane paths and the lane operand select is a plain AND-OR multiplexer over the 32 ports.
+
+Passes
+------
+
 A pass on set s takes 132 cycles. In its cycle t (0 to 131) lanes 0 and 1 update entries 4t and
 4t + 1 (north word 2t), and lanes 2 and 3 update entries 4t + 2 and 4t + 3 (south word 2t + 1). Both rows
 use row index base(s) + t, so each row has one read stream and one write stream and no bank is read or
-written twice in a cycle. The product is computed alongside the read.
+written twice in a cycle.
+
+Both exponent candidates of a pass are fixed when its vector is taken. ``accum_ctrl`` compares the
+set's E with 2e + c and keeps the larger, with the matching entry shift and product shift. When the
+stored entries lead, the set's flag f then decides in the cycle before the first add whether E' is
+E + 1, in which case the entry shift becomes 1 and the product term is halved. The entry shift is
+decoded into one-hot source selects and sign-fill bits when the pass loads, so the lane aligns a
+stored entry with one level of AND-OR logic and no shifter.
 
 .. list-table:: Read-modify-write of one word
    :header-rows: 1
+   :widths: 8 46 46
 
    * - Cycle
-     - Step
+     - Accumulation side
+     - Bank array
    * - 1
-     - address from ``accum_ctrl``'s counter flops
+     - row index from ``accum_ctrl``'s counter flops, lane operands from the work buffer
+     - read enable registered per bank, read address per row
    * - 2
-     - bank read address register, SRAM read
+     - four real products per lane
+     - SRAM read
    * - 3
-     - SRAM data to the row select register
+     - sum and difference shifted by the product shift, flag select on the pass's first word
+     - SRAM data into the row select register
    * - 4
-     - alignment shifts, add and detect, into the bank write register
+     - aligned entry plus product term, top two bits of each result part registered
+     - write enable registered per bank, write address and data per row
    * - 5
+     - detector on the registered top bits, OR into the pass's flag
      - SRAM write
 
+Registering the addresses and write data once per row, and only the enables per bank, gives the long
+wires along each SRAM row a cycle of their own. The detector works on the registered top bits, so its
+compare and the OR over the four lanes sit in cycle 5 and not behind the add.
+
 A vector for another subband may start its pass in the cycle after the previous pass's last cycle. A
-vector for the same subband as the pass in progress, or the one just finished, starts at the earliest
-after two idle cycles. Its first add then comes three cycles after the previous pass's last add, which
-leaves two cycles to register the detector outputs, OR them into the flag and select E'. Sustained
-same-subband traffic therefore takes 132 + 2 = 134 cycles per vector, and the workload run measures
-this as ``vector_cycles``.
+vector for the same subband as the last pass taken starts at the earliest after two idle cycles. Its
+first add then comes three cycles after the previous pass's last add, which leaves two cycles to
+register the detector outputs, OR them into the flag and select E'. Sustained same-subband traffic
+therefore takes 132 + 2 = 134 cycles per vector, and the workload run measures this as
+``vector_cycles``.
 
 The schedule never reads and writes one SRAM address in the same cycle. With the two-cycle gap the
 nearest case is the write of word 131 of a pass and the read of word 0 of the next one, which are
@@ -423,63 +500,263 @@ with the shift clamped at 63 and the sum exact in 58 bits. i1,3 is the argmax of
 ties, Smax = S_i1,3, and the rank-2 i2 of subband s is best_n_s(i1,3). The report fields are given in
 the interface document.
 
+Engine datapath
+---------------
+
+The definitions above fix every result. This section describes how ``qf_engine`` computes them. After
+a short set-up the engine builds the wideband set, then runs every later step as sweeps: a sweep
+walks one block of one set, L = ``ENGINE_LANES`` consecutive entries per cycle, and ends in one
+result for the select unit. The engine reads two words (four entries) per cycle, one per row. A sweep
+that starts on an odd word takes its north word from the next row index. With more than four lanes
+the bank array gives each row a second read stream, which reads the next row index and therefore
+another bank.
+
+**Wideband build.** The wideband set is built by shift and add, four entries at a time. For each of the
+34 row indices of a block the engine reads, for every written set in ascending order, the R11 row and
+then the R22 row, shifts each part right by Emax - E_s (clamped at 15, which gives the same result for
+a 16-bit part) and adds it into eight 21-bit accumulators. In the cycle after the last term the sums,
+shifted right by g, are written to set 9. This takes 2 n_w cycles per row index, 68 n_w in all.
+
+**Lanes.** Each lane takes one operand X (a stored entry or a class sum, doubled where the form counts
+an off-diagonal entry twice) and multiplies it by a 2x2 real matrix built from two table lookups
+t0 = t(p0) = (c0, s0) and t1 = t(p1) = (c1, s1):
+
+``out_re = Xr u + Xi v``, ``out_im = Xr w + Xi x``
+
+.. list-table:: Lane matrix modes
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - (u, v, w, x)
+     - Result
+   * - plain
+     - (c0, -s0, s0, c0)
+     - the complex product X t0
+   * - dual
+     - (c0, -s0, c1, -s1)
+     - two real parts, Re(X t0) and Re(X t1)
+   * - cross
+     - (c0 + c1, s1 - s0, s0 + s1, c0 - c1)
+     - X t0 + conj(X) t1, for an off-diagonal entry (a diagonal entry takes the plain matrix)
+
+Every matrix element is a table entry at an offset phase (-sin x = cos(x + 16)), so the table holds
+only constants and only the cross mode adds two of them. The phases come from the lane's port pair
+and up to four beams: p0 is the phase of one beam at port j less that of another at port i, and p1
+likewise with two more beams, taken at the swapped ports in the cross mode. The multiply is cut into
+5-bit slices of the 21-bit operand. An adder tree sums the lanes, a form that subtracts its R22 sweep
+inverts the term and adds the carry in the accumulator, and the accumulator adds in two 21-bit halves
+in successive cycles.
+
+**Trace and classes.** With all phases 0 the matrix is 16384 times the identity. The trace sweep keeps
+only the diagonal entries of set 9, and sweep c + 1 keeps only the off-diagonal entries of class c,
+so NC + 1 sweeps of 136 entries give T and every C_c. The sums are exact multiples of 16384 and are
+stored divided by it.
+
+**Class store.** The class sums sit in one shift chain on its own clock gate, L segments of
+ceil(24 / L) entries. A class sum enters at entry NC - 1 and the entries below it move down by one,
+so class c ends at entry c. During the scan every segment rotates by one entry per cycle and lane k
+reads the head of its segment, which holds classes k ceil(24 / L) onwards. The store needs no read
+multiplexer and no write decode.
+
+**Beam scan.** The scan runs in the dual mode on the class store. One sweep serves two beams, 2p in
+the real channel and 2p + 1 in the imaginary channel, with the operand doubled and the accumulator
+started at 16384 T. A sweep takes ceil(24 / L) cycles for every layout, and the select unit keeps the
+larger metric of each pair and the running maximum, the lower beam on ties.
+
+**Forms.** Once the select unit returns b0 the engine forms the four beams and runs 22 sweeps on each
+written subband, 12 over R11 or R22 (136 entries) and 10 over R12 (256 entries). A two-sweep form adds
+its R11 sweep and its R22 sweep, or subtracts the R22 sweep, in one accumulator.
+
+.. list-table:: Sweeps per subband
+   :header-rows: 1
+   :widths: 10 16 12 62
+
+   * - Sweeps
+     - Block
+     - Mode
+     - Result
+   * - 0, 1
+     - R11, R22
+     - dual
+     - A11(0) + A22(0) and A11(0) - A22(0)
+   * - 2
+     - R12
+     - plain
+     - C(0)
+   * - 3, 4
+     - R11, R22
+     - dual
+     - A11(1) + A22(1) and A11(2) + A22(2)
+   * - 5
+     - R12
+     - plain
+     - C(1)
+   * - 6, 7
+     - R11, R22
+     - cross
+     - X11(1) - X22(1)
+   * - 8, 9
+     - R12
+     - plain
+     - Y(1), then Z(1)
+   * - 10
+     - R12
+     - plain
+     - C(2)
+   * - 11, 12
+     - R11, R22
+     - cross
+     - X11(2) - X22(2)
+   * - 13, 14
+     - R12
+     - plain
+     - Y(2), then Z(2)
+   * - 15, 16
+     - R11, R22
+     - dual
+     - A11(3) + A22(3) in both channels
+   * - 17
+     - R12
+     - plain
+     - C(3)
+   * - 18, 19
+     - R11, R22
+     - cross
+     - X11(3) - X22(3)
+   * - 20, 21
+     - R12
+     - plain
+     - Y(3), then Z(3)
+
+The select unit only ever needs the sums and differences in the table, so the polarization blocks
+never need separate accumulators.
+
+**Pipeline.** A result reaches the select unit 14 cycles after the sweep's last issue cycle.
+
+.. list-table:: Engine pipeline, cycles after issue
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - sweep issue: row indices and the lanes' port pairs
+   * - 1
+     - bank (row index mod 10) and address (row index div 10), port positions and beams
+   * - 2
+     - read request to the bank array, lane phases
+   * - 3
+     - SRAM read
+   * - 4
+     - row select register
+   * - 5
+     - operand select and coefficient lookups into the operand and matrix registers
+   * - 6 to 8
+     - operand slice products, slice pairs, lane products
+   * - 9, 10
+     - adder tree
+   * - 11
+     - signed term
+   * - 12, 13
+     - accumulator low half, then high half
+   * - 14
+     - result to the select unit
+
+Before the scan, which reads the class store, and before the engine reports done, the engine waits
+15 cycles for the pipeline to empty.
+
+The select unit reduces the forms as they arrive with a short program on one 42-bit adder, computes
+the determinants a few bits at a time on one small multiplier, aligns and adds each subband's best
+determinant into a ring of four partner sums, and chooses i1,3 once the engine is done.
+
 Report time
 ===========
 
-``report_cycles`` runs from the last accepted sample to the acceptance of the report's last beat. It
-is measured in the workload run with nine subbands, the (4,4) layout and 256 beams, ending on two
-same-subband vectors, and must not exceed 20,000. The engine reads two words (four entries) per cycle,
-one per row, and L = ``ENGINE_LANES`` products are formed per cycle. For more than four lanes the bank
-array provides a second read stream per row.
+``report_cycles`` runs from the acceptance of the last beat to the acceptance of the report's last
+beat. It is measured in the workload run with nine subbands, all written, the (4,4) layout and 256
+beams, ending on two same-subband vectors, and must not exceed 20,000. The table gives the RTL's
+schedule for that case, with n = 9 written subbands, NC = 24 classes, B = 256 beams and L = 3 lanes.
+The phases follow the engine's sequence, and in this case each takes exactly the cycles given.
 
-.. list-table:: Report-time budget, (4,4) layout, nine subbands (cycles from the RTL schedule to be filled in)
+.. list-table:: Report time, (4,4) layout, nine subbands, three lanes
    :header-rows: 1
-   :widths: 26 40 12 22
+   :widths: 40 38 22
 
-   * - Step
+   * - Phase
      - Formula
-     - L = 4
-     - RTL schedule
-   * - drain, last vector arriving during a same-subband pass
-     - 2 x 132 + 2 + 4
-     - 270
-     - *to be filled*
-   * - wideband set, R11 and R22 of nine sets at two words per cycle
-     - 9 x 34 x 2
+     - Cycles
+   * - drain: the rest of the pass in progress, the same-subband gap, the last vector's pass and the
+       start of the engine
+     - 130 + 2 + 132 + 5
+     - 269
+   * - engine set-up
+     - 3
+     - 3
+   * - wideband set
+     - 68 n
      - 612
-     - *to be filled*
-   * - co-array sums and trace
-     - overlapped with the wideband build, or 34 if W is read back
-     - 0 to 34
-     - *to be filled*
-   * - beam scan, 256 beams, 24 classes
-     - 256 x ceil(24 / L)
-     - 1,536
-     - *to be filled*
-   * - per-subband forms, 20 sweeps of 136 and 10 of 256 products
-     - 9 x (20 x ceil(136 / L) + 10 x ceil(256 / L))
-     - 11,880
-     - *to be filled*
-   * - determinants, partner sums, argmax
-     - 8 determinants per subband
-     - 
-     - *to be filled*
-   * - report, eleven beats
-     - 2 + 9
+   * - trace and class sums
+     - (NC + 1) ceil(136 / L) = 25 x 46
+     - 1,150
+   * - pipeline drain before the scan
+     - 15
+     - 15
+   * - beam scan
+     - (B / 2) ceil(24 / L) = 128 x 8
+     - 1,024
+   * - beam choice and partners
+     - 16
+     - 16
+   * - per-subband forms
+     - n (12 ceil(136 / L) + 10 ceil(256 / L)) = 9 x (12 x 46 + 10 x 86)
+     - 12,708
+   * - pipeline drain
+     - 15
+     - 15
+   * - determinants, partner sums and choice
+     - 48
+     - 48
+   * - report beats
+     - ``num_subbands`` + 2
      - 11
-     - *to be filled*
    * - total
      -
-     - about 14,300
-     - *to be filled*
+     - 15,871
 
-The forms count 4 + 4 sweeps of 136 for A11 and A22, 2 x 3 sweeps for each of X11 and X22 (each entry
-and, off the diagonal, its conjugate), and 4 + 3 + 3 sweeps of 256 for C, Y and Z. The conjugate half of
-X11 and X22 has only 120 off-diagonal terms, so a schedule that packs them saves 24 cycles per subband
-at four lanes. The known steps take 18,950 cycles at three lanes, 14,300 at four, 11,900 at five and
-9,900 at six. Three lanes therefore meet the target only if the sweeps run back to back with almost no
-pipeline fill between them, while four lanes leave about 5,700 cycles for fill, determinants and
-control.
+The workload run measures 15,871 cycles at three lanes, which leaves 4,129 cycles below the limit. In
+the drain, the last beat is accepted two cycles after the pass before it started, the last vector
+waits for that pass and the gap, and the engine starts five cycles after the last pass's final issue
+cycle, once its writes are done. The same formulas give the totals for the other lane counts.
+
+.. list-table:: Report time by lane count
+   :header-rows: 1
+
+   * - L
+     - ceil(136 / L)
+     - ceil(256 / L)
+     - ceil(24 / L)
+     - Total
+   * - 3
+     - 46
+     - 86
+     - 8
+     - 15,871
+   * - 4
+     - 34
+     - 64
+     - 6
+     - 12,039
+   * - 5
+     - 28
+     - 52
+     - 5
+     - 10,033
+   * - 6
+     - 23
+     - 43
+     - 4
+     - 8,430
 
 Clocks and resets
 =================
@@ -521,16 +798,17 @@ Test
 ====
 
 The flow replaces the flops with ``SDFH`` scan flops and stitches 16 chains by location. The reset
-synchronizers keep their asynchronous-reset flops and stay off the chains. Chain 15 holds the ring-domain flops, and chains 0 to 14 hold the core flops, balanced
-within 10%. With about 8,000 flops this gives about 530 flops per core chain. The shift mode runs both
-clocks at 10 ns with ``scan_en`` = 1 and ``test_mode`` = 1, and the scan ports have a budget of 3 ns in
-that mode.
+synchronizers keep their asynchronous-reset flops, and the synchronizer stages stay plain flops off
+the chains. Chain 15 holds the ring-domain flops, and chains 0 to 14 hold the core flops, balanced to
+within one flop of each other. The shift mode runs both clocks at 10 ns with ``scan_en`` = 1 and
+``test_mode`` = 1, and the scan ports have a budget of 3 ns in that mode.
 
-Clock gates sit in ``clock_gate`` wrappers (an integrated clock gate) on the vector buffers, the
-accumulation lane registers, the engine lane and tree registers and the configuration copy, with the
-test enable tied to ``scan_en``. The SRAM clock pins are never gated, since their enables already save
-the access power. In ``test_mode`` both reset synchronizers are bypassed and pass the raw reset port
-through, so the tester controls every reset.
+Clock gates sit in ``clock_gate`` wrappers (an integrated clock gate) on the input register, the fill
+buffer groups and the work buffer, the accumulation lane registers, the engine lane and tree
+registers, the class store and the wideband accumulators, the select unit's held groups and the two
+configuration copies, with the test enable tied to ``scan_en``. The SRAM clock pins are never gated,
+since their enables already save the access power. In ``test_mode`` both reset synchronizers are
+bypassed and pass the raw reset port through, so the tester controls every reset.
 
 OpenSTA propagates no clock edge through a gate whose enable is held at 1 by case analysis. If the
 flow held ``scan_en`` at 1 it would repair no hold on chain hops behind gates, while sign-off times
@@ -543,100 +821,81 @@ Floorplan
 Size
 ----
 
-.. list-table::
+The outline is derived from the synthesised netlist. The area to place is the cells, with every flop
+counted at the area of the ``SDFH`` scan flop that replaces it, plus the twenty SRAMs at 8.36 x 33.6 um
+(280.9 um2) each. The core is sized for 56% utilization of that area. It is a whole number of rows
+(0.27 um) high and a whole number of sites (0.054 um) wide, and the die is an exact 2:1 rectangle,
+wider east to west.
+
+A margin of eight rows (2.16 um, also 40 sites) on every side meets all three rules at once. With a
+core height of H, the die is H + 4.32 um tall and 2 H + 8.64 um wide, so the core is 2 H + 4.32 um
+wide, which is a whole number of sites for any whole number of rows. H follows from
+H (2 H + 4.32) = area / 0.56, and of the two whole row counts around it the one whose utilization
+comes nearer 56% is taken. The margin also puts the core origin on the M4 track grid.
+
+For example, the first placement of the four-lane netlist had 13,279.2 um2 of cells (8,747 flops at
+scan flop area) and 5,617.9 um2 of SRAM. That called for 33,744.9 um2 of core and H = 128.818 um, and
+gave 477 rows by 4,850 sites, a core of 261.900 x 128.790 um at 56.02% and a die of
+266.220 x 133.110 um.
+
+.. list-table:: Outline of the current netlist (three lanes)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 60
 
    * - Item
-     - Area
-   * - 8,000 scan flops at 0.3645 um2 (``SDFHx1`` is 1.35 x 0.27 um)
-     - 2,916 um2
-   * - 42,000 other cells at 0.09 um2
-     - 3,780 um2
-   * - 20 SRAMs at 8.36 x 33.6 um = 280.9 um2
-     - 5,618 um2
-   * - total
-     - 12,314 um2
-   * - core at 56% starting utilization
-     - 22,000 um2, about 210 x 105 um
-
-Utilization is the synthesized cells with scan flops plus the macros, over the core area. The core is
-a whole number of rows (0.27 um) high and a whole number of sites (0.054 um) wide, and the die is an
-exact 2:1 rectangle, wider east to west, with a margin of about 2 um. With the planned figures the core
-is 3,924 sites by 385 rows, 211.896 x 103.95 um (22,027 um2, 55.9%). A margin of 2.000 um all round
-would give a die of 215.896 x 107.95 um, which is not exactly 2:1. The die is therefore
-215.900 x 107.950 um, and the east and west margins become 2.002 um, which is still on the 1 nm
-manufacturing grid. The outline is set from the frozen netlist's
-area at RTL freeze by the same steps.
+     - Value
+   * - die
+     - see ``runs/place_3lanes.rst``
+   * - core, rows and sites
+     - see ``runs/place_3lanes.rst``
+   * - west strip, central gap and east strip
+     - see ``runs/place_3lanes.rst``
+   * - band between the SRAM rows
+     - see ``runs/place_3lanes.rst``
 
 Macros
 ------
 
 The ten north banks sit flush with the north core edge and the ten south banks with the south edge,
-in groups of five on each side of a central gap that runs the full height. The macros west of the gap
-are mirrored (MY) so that their pins face the centre. Each macro has a 6 um channel on its pin side,
-which holds that bank's read address and write registers, so a macro and its channel take 14.36 um.
-Across the core this gives
-
-15 (west strip) + 5 x 14.36 + gap + 5 x 14.36 + 12 (east strip) = 211.896 um,
-
-so the gap is 41.3 um. The rows take 2 x 33.6 = 67.2 um of the height, and the central band between
-them is 36.75 um tall. Pins and signals may cross the macros on M5 and above, since the SRAMs block
+in groups of five on each side of a central gap that runs the full height. Macro positions lie on the
+M4 pitch (0.048 um), so the north row may stand up to one pitch below the core edge. The macros west
+of the gap are mirrored (MY) so that their pins face the centre. Each macro has a 6 um channel on its
+pin side, which holds that bank's enable, address and write registers, so a macro and its channel
+take 14.36 um. The width left beside the ten macros and their channels goes to the west strip, the
+central gap and the east strip in the ratio 15 : 40 : 12. The band between the two rows is the core
+height less 2 x 33.6 um. Pins and signals may cross the macros on M5 and above, since the SRAMs block
 only M1 to M4.
 
 Regions
 -------
 
-With all the logic in the central band and narrow strips, the band would reach about 78% density and
-become the congestion point of the block. We therefore widen the gap, spread the units and cap every
-region at 65% cell density at placement. The
-densities below use the planned cells at the average of 0.134 um2 and are estimates until the first
-synthesis.
+The regions below set where each unit is expected, and the plan check holds each of them to at most
+65% cell density after placement. The units are not fenced. Placement fences on this block fail,
+because the placer counts the whole block's macro area as fixed area inside any region, and a start
+from seeds inside the regions did not survive global placement. The units follow their pins and the
+macro rows instead, and each placement is judged by the share of every unit's registers that lie in its
+region.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 34 14 14
+   :widths: 30 70
 
    * - Region
-     - Area (um2)
      - Contents
-     - Planned cells
-     - Density
-   * - west strip, 15 um
-     - 1,559
+   * - west strip
      - ``ce_ingress``, ``ce_`` port registers in the north-west corner
-     - 4,000
-     - 34%
    * - west band and west channels
-     - 2,639 + 2,016
      - ``accum_ctrl``, ``accum_lane``, registers of banks 0 to 4 and 10 to 14
-     - 16,500
-     - 47%
-   * - central gap, 41.3 um
-     - 4,293
+   * - central gap
      - row select registers, reduction tree, ``seq_ctrl``, and ``ring_node`` with ``cfg_sync`` in the
        south part beside the ring pins
-     - 
-     - 
    * - east band and east channels
-     - 2,639 + 2,016
      - ``qf_engine`` lanes and accumulators, registers of banks 5 to 9 and 15 to 19
-     - 
-     - 
-   * - gap and east side together
-     - 8,948
-     - 
-     - 25,500
-     - 38%
-   * - east strip, 12 um
-     - 1,247
+   * - east strip
      - ``select_unit``, ``report_tx``, ``rpt_`` port registers
-     - 4,000
-     - 43%
 
 The accumulation lanes stay in the west half so that their paths to the banks cross no more than half
-the block, and the tree sits in the gap where the two rows' read data meet. The engine's split between
-the gap and the east band is set at placement and held to the 65% cap by the floorplan check.
+the block, and the tree sits in the gap where the two rows' read data meet.
 
 Pins
 ----
@@ -676,8 +935,27 @@ some room for skew.
 
 The SRAM read takes 218 ps in the typical Liberty and 240 ps with the 10% derate that we apply to a
 typical-only view. Its data therefore goes through the row's bank select straight into the row select
-register, with no other logic in that stage. These figures are estimates. Multipliers take two stages,
-both in the accumulation lanes and in the engine lanes.
+register, with no other logic in that stage. These figures are estimates. The accumulation lanes take
+their 10x10 products in two stages. The engine lanes take their 21 x 17 products in three (operand
+slices, slice pairs, sum), and the engine's accumulator and the select unit's adders work in registered
+halves.
+
+Synthesis maps the logic with abc for a 600 ps target rather than the 943 ps period. At the period
+abc lets every path that has slack grow toward 943 ps, and placement, wires and the scan flops' setup
+then push those paths over. Placed with ideal clocks at SS, the three-lane netlist had the same cell
+count at each target:
+
+.. list-table:: Placed worst slack by abc target, three lanes
+   :header-rows: 1
+
+   * - abc target
+     - WNS at SS
+   * - 943 ps
+     - -164.4 ps
+   * - 700 ps
+     - -37.3 ps
+   * - 600 ps
+     - -27.4 ps (TNS -0.24 ns)
 
 The SRAM inputs need 50 ps of hold. Rather than add delay buffers on about 1,600 inputs (address,
 data and enables of twenty banks), we hang the SRAM clock pins on their own branch of the clock tree,
@@ -726,6 +1004,7 @@ limits, a ``[frozen]`` table and the final port budgets.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. At freeze the outline is set from the frozen netlist by the steps of the
-floorplan section and joins the specification's targets, ``ENGINE_LANES`` is fixed, and the
-report-time table above is filled in from the RTL's schedule.
+The RTL is not frozen yet. ``ENGINE_LANES`` is 3, and the report-time table is taken from the RTL's
+schedule. At freeze the outline is set from the frozen netlist by the steps of the floorplan section
+and joins the specification's targets, and the cell and report-time tables are checked against the
+frozen RTL.

@@ -31,7 +31,7 @@ Choice
 Three lanes come nearest 50,000, so ``ENGINE_LANES`` is 3. No count reaches
 the estimate: the engine's exact 42-bit forms and the rank-2 cross terms that the
 review added cost more than the plan allowed for. The report time at three lanes
-is 15,854 cycles in the workload run (limit 20,000), against 12,020 at four.
+is 15,854 cycles in the workload run at commit 6b1e451 (limit 20,000), against 12,020 at four, and 15,871 after the pipelining of commit 5bb8023.
 
 After the pipelining for placed timing (commit 5bb8023), the
 three-lane netlist has 93,006 cells:
