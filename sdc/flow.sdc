@@ -46,13 +46,21 @@ set rpt_outputs [get_ports {rpt_valid rpt_data[*] rpt_first rpt_last}]
 set_output_delay {*}$core_outside -max 453 $rpt_outputs
 set_output_delay {*}$core_outside -min 0 $rpt_outputs
 
-# Test controls
-# Both change only between shift and capture, which the shift mode times at
-# 10 ns. Here they get the whole core cycle, which is tighter, so that their
-# trees to the 8,700 scan enables are built for the functional clock.
-set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 0 $test_inputs
-set_input_delay {*}$core_outside -min 0 $test_inputs
+# Test inputs
+# scan_en changes only between shift and capture, on the 10 ns shift clock
+# that the shift mode times. In this single functional clock it gets seven
+# core cycles (6.6 ns, inside the shift mode's 7 ns after its 3 ns budget),
+# with hold kept at the launch edge, so that its 8,700 loads are buffered
+# without a 943 ps target.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_multicycle_path 7 -setup -from [get_ports scan_en]
+set_multicycle_path 6 -hold -from [get_ports scan_en]
+
+# test_mode is 0 through functional operation and 1 through shift and
+# capture, so it never changes while the clocks run. The sign-off modes hold
+# it by case analysis.
+set_false_path -from [get_ports test_mode]
 
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_first ring_out_ready}]

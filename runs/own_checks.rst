@@ -1,0 +1,29 @@
+Own checks seen to fail
+=======================
+
+Every check that the project writes was run once on a bad input, to show that it
+can fail. The bad inputs were scratch copies under ``build/`` and are not kept.
+
+================================  ===========================================  ==========================================
+check                             bad input                                    what it printed
+================================  ===========================================  ==========================================
+``flow/check_plan.py``            placed database with bank 3 turned from MY   4 failures and exit 1: orientation, the
+                                  to R0                                        five-a-side split, 933 cells under the
+                                                                               macro, the missing blockage
+``flow/check_constraints.tcl``    ``sdc/flow.sdc`` with a false path from a    ``2 unmatched names`` and an error
+                                  port that does not exist
+``flow/check_constraints.tcl``    the earlier ``sdc/flow.sdc`` with no delays  ``8883 unconstrained endpoints`` and an
+                                  on ``scan_en``                               error
+``flow/synth.tcl`` SLVT share     a 150 ps delay target                        SLVT share 33.2% and a stop
+``flow/scan.tcl``                 an empty synchronizer list                   a stop on the first synchronizer flop
+``model/test_model.py``           the product flipped to h_i conj(h_j)         four failing tests; one test keeps this
+                                                                               flip in place and expects the failure
+testbench                         one bit flipped in an expected beat of the   ``BENCH FAIL: report 0 beat 1`` and a
+                                  workload case                                failing ``make bench``
+testbench watchdog                ``+max_cycles=1000``                         ``BENCH FAIL`` and ``$fatal``
+``sram_2p_128x64`` assertion      a read and a write of one address in one     the assertion fired in Verilator and in
+                                  cycle                                        Icarus
+================================  ===========================================  ==========================================
+
+Not yet seen failing: the chain-balance stop in ``flow/stitch.tcl``, which the
+stitching itself never trips because it deals flops out evenly.
