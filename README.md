@@ -14,11 +14,51 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures are from commit 9394c0d: the testbench and sign-off function checks on its RTL, and
+`make place` for the layout (record in [runs/place_3lanes.rst](runs/place_3lanes.rst)).
+Timing is at the placement stage with ideal clocks and estimated parasitics, so nothing
+below is signed off.
+
+| target (statement of work) | measured | from |
+|---|---|---|
+| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | placed WNS -27.4 ps, TNS -0.24 ns (goal for this stage: no worse than -47 ps) | `make place`, runs/place_3lanes.rst |
+| hold at FF, uncertainty 8 ps | not measured: no clock tree yet | |
+| at most 134 cycles per vector (same subband) | 134 | testbench workload run, `FIGURE vector_cycles` |
+| report within 20,000 cycles of the last sample | 15,871 | testbench workload run, `FIGURE report_cycles` |
+| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,006 synthesised, 95,871 placed at 3 lanes (nearest count) | runs/synth_lanes.rst |
+| SLVT at most 32% of cells | 14.2% placed (19.8% synthesised) | runs/place_3lanes.rst |
+| 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die, 255.960 x 125.820 um core, 55.93% | `make check` |
+| no region over 65% cell density | 57.0% highest (band east) | `make check` |
+| signal routing M1 to M7 | global route on M2 to M7, no overflow on any layer | runs/place_3lanes.rst |
+| static IR drop within 3% per rail | not run | |
+| channel estimates west, report east, ring and scan south (revision A) | pins placed so, checked by `make check` | flow/check_plan.py |
+| I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | the flow closes on revision B's; sign-off SDCs state revision A's | sdc/ |
+| full scan, 16 chains | 15 chains of 582 to 583 core flops, chain 15 of 98 ring flops | `make check` |
+| sign-off (`signoff run`) | lock, design, bench and mutants pass; early run on the placed database passes (SIGNOFF PARTIAL); no whole run yet | `make function`, `make early` |
 
 ## What is closed and what is open
 
-STATUS_TEXT
+Closed so far: the specification, interface and review documents; the bit-exact reference
+model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3; the testbench,
+whose twelve runs pass; mutants (27 of 30 and 18 of 20 caught); constraints for both modes;
+synthesis, floorplan with power grid, scan insertion and placement, with placed setup timing
+within the stage's goal and every plan check passing.
+
+Open:
+
+- The block is not signed off. There is no clock tree, routing, GDS, power, IR or whole
+  `signoff run` yet, so hold, DRC, LVS, IR drop and the final slack are unknown.
+- Placed setup still misses by 27.4 ps in the engine's slice multiply (73 endpoints).
+- The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
+  The locked limits plan 100,000 cells, so the size check allows 150,000.
+- Mutants that survive: a bank read enable without reset and an engine read valid without
+  reset (the next access overwrites both), an engine clock gate held open (power only), the
+  configuration copy taken again while the request is high (the snapshot does not change then),
+  and one bit of the select unit's low adder (below the reported metrics' precision in every
+  case run).
+- The chain-balance stop in `flow/stitch.tcl` has not been seen to fail (runs/own_checks.rst).
+- `make test` takes about 45 minutes, over the 20-minute aim, mostly the timing-driven placement.
+- The RTL is not frozen, and revision B has not started.
 
 ## Building and testing
 
