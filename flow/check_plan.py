@@ -147,6 +147,21 @@ def check_macros(block):
     check(not not_flush, "banks 0 to 9 flush with the north core edge, 10 to 19 with the south",
           "; ".join(not_flush))
     check(not wrong_orient, "macros west of centre MY and east R0, fixed", "; ".join(wrong_orient))
+
+    # Legal macro places: inside the core, on the manufacturing grid, apart
+    grid = block.getTech().getManufacturingGrid()
+    illegal = []
+    for index, inst in enumerate(macros):
+        bbox = inst.getBBox()
+        name = inst.getName()
+        if bbox.xMin() < core.xMin() or bbox.yMin() < core.yMin() or bbox.xMax() > core.xMax() or bbox.yMax() > core.yMax():
+            illegal.append(f"{name} outside the core")
+        if bbox.xMin() % grid or bbox.yMin() % grid:
+            illegal.append(f"{name} off the {grid / dbu} um grid")
+        for other in macros[index + 1:]:
+            if overlap(box(bbox), box(other.getBBox())) > 0:
+                illegal.append(f"{name} overlaps {other.getName()}")
+    check(not illegal, "macros inside the core, on the grid, overlapping nothing", "; ".join(illegal))
     narrow = []
     for row, members in rows.items():
         label = "north" if row == 0 else "south"

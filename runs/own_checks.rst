@@ -10,6 +10,8 @@ check                             bad input                                    w
 ``flow/check_plan.py``            placed database with bank 3 turned from MY   4 failures and exit 1: orientation, the
                                   to R0                                        five-a-side split, 933 cells under the
                                                                                macro, the missing blockage
+``flow/check_plan.py``            placed database with bank 0 moved onto       5 failures and exit 1, first: bank 0
+                                  bank 1                                       overlaps bank 1
 ``flow/check_constraints.tcl``    ``sdc/flow.sdc`` with a false path from a    ``2 unmatched names`` and an error
                                   port that does not exist
 ``flow/check_constraints.tcl``    the earlier ``sdc/flow.sdc`` with no delays  ``8883 unconstrained endpoints`` and an
