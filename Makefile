@@ -19,7 +19,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place model model-test function check early image test clean FORCE
+.PHONY: all synth floorplan scan place model model-test function check early image scan-flush xprop test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -102,6 +102,14 @@ early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.early \
 	  --early $(FLOW_DIR)/4_place.odb
 
+# Scan shift through every chain of the placed netlist
+scan-flush: $(FLOW_DIR)/4_place.odb
+	SCAN_DIR=build/scan SCAN_DATABASE=$< SCAN_CHAINS=$(FLOW_DIR)/chains.txt tests/scan/scan_flush.sh
+
+# No unknown control output after reset, in a four-state RTL simulation
+xprop:
+	XPROP_DIR=build/xprop tests/xprop/xprop.sh
+
 # Reference model unit tests, including the check that tests/cases are current
 model-test:
 	$(PYTHON) -m unittest discover -s model
@@ -114,6 +122,6 @@ function:
 test: model-test bench function check early
 
 clean:
-	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff
+	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff build/scan build/xprop
 
 FORCE:

@@ -23,6 +23,12 @@ check                             bad input                                    w
 testbench                         one bit flipped in an expected beat of the   ``BENCH FAIL: report 0 beat 1`` and a
                                   workload case                                failing ``make bench``
 testbench watchdog                ``+max_cycles=1000``                         ``BENCH FAIL`` and ``$fatal``
+``tests/scan/scan_flush.sh``      ``chains.txt`` with the last flop of chain   chain 7 FAIL, 312 of 646 bits wrong
+                                  7 removed
+``tests/scan/scan_flush.sh``      netlist copy with the SI pins of two chains  chains 3 and 9 FAIL, the other 14 pass
+                                  swapped
+``tests/xprop/xprop.sh``          RTL copy with the reset of                   ``ring_out_valid x`` from 31 ns, 15
+                                  ``ring_out_valid_q`` removed                 unknown samples
 ``sram_2p_128x64`` assertion      a read and a write of one address in one     the assertion fired in Verilator and in
                                   cycle                                        Icarus
 ================================  ===========================================  ==========================================
