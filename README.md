@@ -64,7 +64,7 @@ Open:
 
 The tools are the ones on the machine's PATH: Yosys (with `read_slang`), OpenROAD, Verilator,
 Icarus Verilog, Python 3, GNU make, and the sign-off command `signoff`, which the project needs
-for its checks. The ASAP7 views are read where they lie under `$FLOW_HOME/platforms/asap7`.
+for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they lie under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
@@ -74,6 +74,8 @@ for its checks. The ASAP7 views are read where they lie under `$FLOW_HOME/platfo
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
 | `make check` | holds the placed design to the floorplan and scan plan (`flow/check_plan.py`) |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan-flush` | shifts a sequence through all sixteen chains of the placed netlist (Verilator) |
+| `make xprop` | four-state RTL simulation (Icarus): no unknown control output after reset |
 
 `ENGINE_LANES` (3 to 6) is the top's parameter and a make variable; the design is built at 3.
 `build/` may be a link to a scratch folder; every result rebuilds from the committed files.
