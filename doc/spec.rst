@@ -838,20 +838,20 @@ scan flop area) and 5,617.9 um2 of SRAM. That called for 33,744.9 um2 of core an
 gave 477 rows by 4,850 sites, a core of 261.900 x 128.790 um at 56.02% and a die of
 266.220 x 133.110 um.
 
-.. list-table:: Outline of the current netlist (three lanes)
+.. list-table:: Outline of the current netlist (three lanes, make place at commit 9394c0d)
    :header-rows: 1
    :widths: 40 60
 
    * - Item
      - Value
    * - die
-     - see ``runs/place_3lanes.rst``
+     - 260.280 x 130.140 um (exactly 2:1), margins of 2.16 um
    * - core, rows and sites
-     - see ``runs/place_3lanes.rst``
+     - 255.960 x 125.820 um, 466 rows of 4,740 sites, 55.93% starting utilization
    * - west strip, central gap and east strip
-     - see ``runs/place_3lanes.rst``
+     - 25.155 um, 67.081 um and 20.124 um
    * - band between the SRAM rows
-     - see ``runs/place_3lanes.rst``
+     - 58.608 um tall
 
 Macros
 ------
@@ -860,7 +860,8 @@ The ten north banks sit flush with the north core edge and the ten south banks w
 in groups of five on each side of a central gap that runs the full height. Macro positions lie on the
 M4 pitch (0.048 um), so the north row may stand up to one pitch below the core edge. The macros west
 of the gap are mirrored (MY) so that their pins face the centre. Each macro has a 6 um channel on its
-pin side, which holds that bank's enable, address and write registers, so a macro and its channel
+pin side, which holds that bank's read and write enable registers and the buffers of its row's address
+and data wires (the row's address and write data registers are shared by its ten banks), so a macro and its channel
 take 14.36 um. The width left beside the ten macros and their channels goes to the west strip, the
 central gap and the east strip in the ratio 15 : 40 : 12. The band between the two rows is the core
 height less 2 x 33.6 um. Pins and signals may cross the macros on M5 and above, since the SRAMs block
