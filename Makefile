@@ -114,10 +114,10 @@ xprop:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Sign-off function checks on the RTL: lock, design, testbench and mutants
+# Sign-off function checks on the RTL: lock, design, testbench, coverage and mutants
 function:
 	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.function \
-	  --only lock,design,bench,mutants
+	  --only lock,design,bench,coverage,mutants
 
 test: model-test bench function check early
 

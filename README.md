@@ -34,7 +34,7 @@ below is signed off.
 | channel estimates west, report east, ring and scan south (revision A) | pins placed so, checked by `make check` | flow/check_plan.py |
 | I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | the flow closes on revision B's; sign-off SDCs state revision A's | sdc/ |
 | full scan, 16 chains | 15 chains of 582 to 583 core flops, chain 15 of 98 ring flops | `make check` |
-| sign-off (`signoff run`) | lock, design, bench and mutants pass; early run on the placed database passes (SIGNOFF PARTIAL); no whole run yet | `make function`, `make early` |
+| sign-off (`signoff run`) | lock, design, bench, coverage (99.6% of lines, 97.9% of branches) and mutants pass; early run on the placed database passes (SIGNOFF PARTIAL); no whole run yet | `make function`, `make early` |
 
 ## What is closed and what is open
 
@@ -68,7 +68,7 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: testbench, reference model tests, sign-off function checks, the flow through global placement with the plan check, and the early sign-off run |
+| `make test` | the CI run: reference model tests, testbench, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with the constraint and plan checks, and the early sign-off run |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
