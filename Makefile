@@ -19,7 +19,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place model model-test function check early image scan-flush xprop test clean FORCE
+.PHONY: all synth floorplan scan place model model-test function check early image scan-flush xprop vt-share test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -105,6 +105,12 @@ early: $(FLOW_DIR)/4_place.odb
 # Scan shift through every chain of the placed netlist
 scan-flush: $(FLOW_DIR)/4_place.odb
 	SCAN_DIR=build/scan SCAN_DATABASE=$< SCAN_CHAINS=$(FLOW_DIR)/chains.txt tests/scan/scan_flush.sh
+
+# SLVT share of the placed cells
+vt-share: $(FLOW_DIR)/4_place.odb
+	IN=$< $(OPENROAD) -no_init -exit flow/vt_share.tcl > $(LOG_DIR)/vt_share.log 2>&1 || \
+	  { tail -n 5 $(LOG_DIR)/vt_share.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/vt_share.log
 
 # No unknown control output after reset, in a four-state RTL simulation
 xprop:

@@ -29,6 +29,8 @@ testbench watchdog                ``+max_cycles=1000``                         `
                                   swapped
 ``tests/xprop/xprop.sh``          RTL copy with the reset of                   ``ring_out_valid x`` from 31 ns, 15
                                   ``ring_out_valid_q`` removed                 unknown samples
+``flow/vt_share.tcl``             placed database with 30,000 LVT cells        ``SLVT share 46.1%`` and an error
+                                  swapped for their SLVT twins
 ``sram_2p_128x64`` assertion      a read and a write of one address in one     the assertion fired in Verilator and in
                                   cycle                                        Icarus
 ================================  ===========================================  ==========================================

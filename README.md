@@ -26,7 +26,7 @@ below is signed off.
 | at most 134 cycles per vector (same subband) | 134 | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | testbench workload run, `FIGURE report_cycles` |
 | about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,006 synthesised, 95,871 placed at 3 lanes (nearest count) | runs/synth_lanes.rst |
-| SLVT at most 32% of cells | 14.2% placed (19.8% synthesised) | runs/place_3lanes.rst |
+| SLVT at most 32% of cells | 14.4% of the placed core cells (19.8% synthesised) | `make vt-share` |
 | 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die, 255.960 x 125.820 um core, 55.93% | `make check` |
 | no region over 65% cell density | 57.0% highest (band east) | `make check` |
 | signal routing M1 to M7 | global route on M2 to M7, no overflow on any layer | runs/place_3lanes.rst |
@@ -75,6 +75,7 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 | `make check` | holds the placed design to the floorplan and scan plan (`flow/check_plan.py`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush` | shifts a sequence through all sixteen chains of the placed netlist (Verilator) |
+| `make vt-share` | SLVT share of the placed cells against 32% |
 | `make xprop` | four-state RTL simulation (Icarus): no unknown control output after reset |
 
 `ENGINE_LANES` (3 to 6) is the top's parameter and a make variable; the design is built at 3.
