@@ -30,7 +30,7 @@ Placement, from ``4_place.log``::
 figure                 value
 =====================  =========================================
 standard cells         95,871 (taps aside), 12,738 um2
-SLVT share             14.2% of those cells
+SLVT share             14.4% of the 94,585 core cells (make vt-share)
 utilization            55.93% at the start, 57.0% placed
 WNS / TNS at SS        -27.4 ps / -0.24 ns (ideal clocks)
 highest region         57.0% (band east), cap 65%
