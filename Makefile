@@ -19,7 +19,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place model model-test function check early image scan-flush xprop vt-share test clean FORCE
+.PHONY: all synth floorplan scan place cts route model model-test function check early image scan-flush xprop vt-share test clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -68,15 +68,29 @@ $(eval $(call stage_hash,4_place,$(FLOW_DIR)/3_scan.odb $(SETUP) flow/place.tcl 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
 	$(call run_stage,flow/place.tcl,$(FLOW_DIR)/3_scan.odb,$@,4_place)
 
+# Clock tree and routing
+# The clock tree runs on 4 threads: its repair gains nothing from more.
+$(eval $(call stage_hash,5_cts,$(FLOW_DIR)/4_place.odb $(SETUP) flow/cts.tcl sdc/flow.sdc,))
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
+	THREADS=4 $(call run_stage,flow/cts.tcl,$(FLOW_DIR)/4_place.odb,$@,5_cts)
+
+$(eval $(call stage_hash,6_route,$(FLOW_DIR)/5_cts.odb $(SETUP) flow/route.tcl sdc/flow.sdc,))
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash
+	$(call run_stage,flow/route.tcl,$(FLOW_DIR)/5_cts.odb,$@,6_route)
+
 # The hash rules run first, so that a stage sees its upstream output rebuilt.
 $(FLOW_DIR)/2_floorplan.hash: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/3_scan.hash: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/4_place.hash: $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/6_route.hash: $(FLOW_DIR)/5_cts.odb
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
 
 # Reference model cases
 model:

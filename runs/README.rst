@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is at
 SS with ideal clocks and the placement's estimated parasitics, so hold is not
-reported before the clock tree. Areas are standard cells without taps, and
+reported before the clock tree; cts_trial's figures are after detailed
+routing with extracted parasitics, and its hold at FF is -19.8 ps. Areas are standard cells without taps, and
 utilization counts them with the macros over the core (33,730 um2 for the
 four-lane netlist, 32,205 um2 for the three-lane one). ``place.png`` is the
 placed block of place_3lanes, from ``make image`` reduced with
@@ -21,4 +22,5 @@ place_abc       93,006 cells, abc 700   place    -37.3     -0.67     0          
 place_abc       93,006 cells, abc 600   place    -27.4     -0.24     0             not run  12,738    57.0%
 place_scan_en   93,006 cells, abc 600   place    -826.3    -1933.52  0             not run  not read  not read
 place_3lanes    93,006 cells, abc 600   place    -27.4     -0.24     0             not run  12,738    57.0%
+cts_trial       93,006 cells, abc 600   route    -29.1     -0.42     0             0        not read  not read
 ==============  ======================  =======  ========  ========  ============  =======  ========  ===========
