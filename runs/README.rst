@@ -2,13 +2,13 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is at
-SS with ideal clocks and the placement's estimated parasitics, so hold is not
-reported before the clock tree; cts_trial's figures are after detailed
-routing with extracted parasitics, and its hold at FF is -19.8 ps. Areas are standard cells without taps, and
-utilization counts them with the macros over the core (33,730 um2 for the
-four-lane netlist, 32,205 um2 for the three-lane one). ``place.png`` is the
-placed block of place_3lanes, from ``make image`` reduced with
-``convert -resize 900x -colors 128``.
+SS with the placement's estimated parasitics and ideal clocks, so hold is not
+reported before the clock tree. The cts_trial row is after detailed routing,
+with extracted parasitics and the built tree, and its hold at FF is -19.8 ps.
+Areas are standard cells without taps, and utilization counts them with the
+macros over the core (33,730 um2 for the four-lane netlist, 32,205 um2 for the
+three-lane one). ``place.png`` is the placed block of place_3lanes, from
+``make image`` reduced with ``convert -resize 900x -colors 128``.
 
 ==============  ======================  =======  ========  ========  ============  =======  ========  ===========
 run             netlist                 reached  WNS (ps)  TNS (ns)  GRT overflow  DRC      cell um2  utilization
