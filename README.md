@@ -22,7 +22,7 @@ below is signed off.
 | target (statement of work) | measured | from |
 |---|---|---|
 | core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | placed WNS -27.4 ps, TNS -0.24 ns (goal for this stage: no worse than -47 ps) | `make place`, runs/place_3lanes.rst |
-| hold at FF, uncertainty 8 ps | not measured: no clock tree yet | |
+| hold at FF, uncertainty 8 ps | first routed trial: WNS -19.8 ps at FF (setup -29.1 ps at SS), extracted parasitics | `make route`, runs/cts_trial.rst |
 | at most 134 cycles per vector (same subband) | 134 | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | testbench workload run, `FIGURE report_cycles` |
 | about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,006 synthesised, 95,871 placed at 3 lanes (nearest count) | runs/synth_lanes.rst |
@@ -46,8 +46,10 @@ within the stage's goal and every plan check passing.
 
 Open:
 
-- The block is not signed off. There is no clock tree, routing, GDS, power, IR or whole
-  `signoff run` yet, so hold, DRC, LVS, IR drop and the final slack are unknown.
+- The block is not signed off. A first clock tree and detailed route (runs/cts_trial.rst) end
+  with no router violations but miss setup by 29.1 ps at SS and hold by 19.8 ps at FF, with 189
+  slew misses, because the route stage does no repair yet. There is no GDS, power, IR or whole
+  `signoff run`, so DRC, LVS, IR drop and the signed-off slack are unknown.
 - Placed setup still misses by 27.4 ps in the engine's slice multiply (73 endpoints).
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
   The locked limits plan 100,000 cells, so the size check allows 150,000.
@@ -72,6 +74,7 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
+| `make route` | clock tree and routing after placement (not part of `make test`) |
 | `make check` | holds the placed design to the floorplan and scan plan (`flow/check_plan.py`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush` | shifts a sequence through all sixteen chains of the placed netlist (Verilator) |
