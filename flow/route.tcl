@@ -1,4 +1,4 @@
-# Routing: global route, antenna repair, detailed route, parasitics and timing
+# Routing: global route, repair, antenna repair, detailed route, parasitics and timing
 source flow/setup.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -22,6 +22,14 @@ proc corner_slack {scene min_max} {
     [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
 }
 
+# Slew and capacitance misses
+# The fanout count crashes OpenSTA on this design, so fanout is only listed
+# by report_check_types.
+proc drv_count {} {
+  return [format "slew %d cap %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
 # Global route
 # M8 and M9 belong to the chip grid. The placement's global route at a flat
 # 0.25 used M2 44%, M3 36%, M4 24%, M5 11%, M6 23% and M7 3% with no
@@ -37,9 +45,41 @@ global_route -verbose -congestion_report_file $report_dir/route_congestion.rpt
 elapsed global_route
 
 estimate_parasitics -global_routing
-puts "global route: [corner_slack slow max], [corner_slack fast min]"
+puts "global route: [corner_slack slow max], [corner_slack fast min], [drv_count]"
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/grt_setup.rpt
+
+# Repair on global route parasitics
+# The resizer reroutes the nets it changes itself. Legalization then moves
+# neighbours, whose nets are rerouted incrementally after each round.
+# Long scan and output nets broke the slew limit only once extracted, so
+# repair_design keeps a 10% slew margin.
+repair_design -slew_margin 10
+elapsed repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup
+elapsed repair_setup
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+puts "hold repair added [expr {[llength [$block getInsts]] - $before_hold}] cells"
+elapsed repair_hold
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
+check_placement -verbose
+elapsed incremental_route
+
+estimate_parasitics -global_routing
+puts "repaired: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max], [drv_count]"
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/grt_repaired_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/grt_repaired_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_repaired_drv.rpt
 write_db [file rootname $::env(OUT)]_grt.odb
 
 # Antennas
@@ -70,7 +110,7 @@ set spef [file rootname $::env(OUT)].spef
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-puts "routed: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max]"
+puts "routed: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max], [drv_count]"
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack \
