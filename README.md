@@ -46,9 +46,11 @@ within the stage's goal and every plan check passing.
 
 Open:
 
-- The block is not signed off. A first clock tree and detailed route (runs/cts_trial.rst) end
-  with no router violations but miss setup by 29.1 ps at SS and hold by 19.8 ps at FF, with 189
-  slew misses, because the route stage does no repair yet. There is no GDS, power, IR or whole
+- The block is not signed off. A first clock tree and detailed route (runs/cts_trial.rst) ended
+  with no router violations but missed setup by 29.1 ps at SS and hold by 19.8 ps at FF, with 189
+  slew misses, because the route stage did no repair. The route stage now repairs on global-route
+  parasitics (runs/route_repair.rst: setup -8.4 ps, hold met, no slew misses at global route), but
+  its detailed route has not finished in a recorded run. There is no GDS, power, IR or whole
   `signoff run`, so DRC, LVS, IR drop and the signed-off slack are unknown.
 - Placed setup still misses by 27.4 ps in the engine's slice multiply (73 endpoints).
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
