@@ -43,10 +43,22 @@ read_slang -j $threads -D SYNTHESIS --ignore-assertions --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top $design_top
 
+# Arrays as registers
+# Each array becomes one register per word here, named after the word
+# (work_sample_q[24]), which is how the equivalence checks name them. Left to
+# synth, the memory passes first merged a whole array into one wide word, and
+# its flops lost their element names.
+yosys proc
+yosys memory_collect
+yosys memory_map
+
 # Generic synthesis, hierarchy kept
 # Booth multipliers and Kogge-Stone carries replace the ripple forms. The
 # kit's full-adder cells are not mapped, as they made multipliers slow at SS.
-synth -top $design_top -run :fine -booth
+# State registers keep their RTL encoding. FSM extraction recoded pipeline
+# registers such as the engine's weight into one-hot flops, which the RTL
+# equivalence check could not match.
+synth -top $design_top -run :fine -booth -nofsm
 synth -top $design_top -run fine:check -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
