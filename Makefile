@@ -3,6 +3,8 @@
 ENGINE_LANES ?= 3
 ABC_DELAY_PS ?= 600
 THREADS ?= 8
+# Detailed routing is most of the flow's time; it runs on its own.
+ROUTE_THREADS ?= 12
 
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
@@ -10,6 +12,8 @@ REPORT_DIR := $(FLOW_DIR)/reports
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON ?= python3
+# Python with the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SETUP := flow/setup.tcl
@@ -19,7 +23,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place cts route model model-test function check early image scan-flush xprop vt-share test clean FORCE
+.PHONY: all synth floorplan scan place cts route finish model model-test function check early image scan-flush xprop vt-share test feed-points final-checks views signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -76,7 +80,25 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 
 $(eval $(call stage_hash,6_route,$(FLOW_DIR)/5_cts.odb $(SETUP) flow/route.tcl sdc/flow.sdc,))
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash
-	$(call run_stage,flow/route.tcl,$(FLOW_DIR)/5_cts.odb,$@,6_route)
+	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/route.tcl,$(FLOW_DIR)/5_cts.odb,$@,6_route)
+
+$(eval $(call stage_hash,7_finish,$(FLOW_DIR)/6_route.odb $(SETUP) flow/finish.tcl flow/stream.py,))
+$(FLOW_DIR)/7_finish.odb: $(FLOW_DIR)/7_finish.hash
+	$(call run_stage,flow/finish.tcl,$(FLOW_DIR)/6_route.odb,$@,7_finish)
+	$(KLAYOUT_PYTHON) flow/stream.py $(FLOW_DIR)/7_finish.def $(FLOW_DIR)/7_finish.gds > $(LOG_DIR)/7_stream.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(LOG_DIR)/7_stream.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/7_stream.log
+
+$(FLOW_DIR)/7_finish.gds: $(FLOW_DIR)/7_finish.odb
+
+# Hand-off timing views, one corner a session
+VIEW_DIR := $(FLOW_DIR)/views
+views: $(FLOW_DIR)/7_finish.odb
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  CORNER=$$corner $(call run_stage,flow/views.tcl,$<,$(VIEW_DIR)/winchcombe_$$corner.odb,views_$$corner); \
+	done
+	cp $(FLOW_DIR)/7_finish.v $(FLOW_DIR)/7_finish.lef $(FLOW_DIR)/7_finish.gds $(VIEW_DIR)/
 
 # The hash rules run first, so that a stage sees its upstream output rebuilt.
 $(FLOW_DIR)/2_floorplan.hash: $(FLOW_DIR)/1_synth.v
@@ -84,6 +106,7 @@ $(FLOW_DIR)/3_scan.hash: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/4_place.hash: $(FLOW_DIR)/3_scan.odb
 $(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/6_route.hash: $(FLOW_DIR)/5_cts.odb
+$(FLOW_DIR)/7_finish.hash: $(FLOW_DIR)/6_route.odb
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -91,6 +114,7 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
+finish: $(FLOW_DIR)/7_finish.gds
 
 # Reference model cases
 model:
@@ -141,7 +165,27 @@ function:
 
 test: model-test bench function check early
 
+# Supply feed points for the IR run, from the floorplan's grid
+feed-points: $(FLOW_DIR)/2_floorplan.odb
+	$(OPENROAD) -python -exit flow/feed_points.py $< signoff/feed_points.toml
+
+# Own checks on the finished database
+final-checks: $(FLOW_DIR)/7_finish.odb
+	SCAN_DIR=build/scan_final SCAN_DATABASE=$< SCAN_CHAINS=$(FLOW_DIR)/chains.txt tests/scan/scan_flush.sh
+	IN=$< $(OPENROAD) -no_init -exit flow/vt_share.tcl > $(LOG_DIR)/vt_share_final.log 2>&1 || \
+	  { tail -n 5 $(LOG_DIR)/vt_share_final.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/vt_share_final.log
+	XPROP_DIR=build/xprop tests/xprop/xprop.sh
+	$(OPENROAD) -python -exit flow/check_plan.py $(FLOW_DIR) > $(LOG_DIR)/check_plan.log 2>&1 || \
+	  { tail -n 40 $(LOG_DIR)/check_plan.log; exit 1; }
+	@tail -n 20 $(LOG_DIR)/check_plan.log
+
+# Every check of the sign-off command on the finished block, then our own
+signoff: $(FLOW_DIR)/7_finish.gds views
+	signoff run signoff/winchcombe.toml -j $(THREADS)
+	$(MAKE) final-checks
+
 clean:
-	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff build/scan build/xprop
+	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff build/scan build/scan_final build/xprop
 
 FORCE:

@@ -1,11 +1,17 @@
 # winchcombe, revision A
-include = "signoff/winchcombe.limits.toml"
+include = ["signoff/winchcombe.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
+# Another build folder or an earlier database can be judged while working
+# (-D final=6_route).
+[vars]
+flow = "build/flow"
+final = "7_finish"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/7_finish.odb"
-gds = "build/flow/7_finish.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$final.odb"
+gds = "$flow/$final.gds"
 
 [[mode]]
 name = "func"
@@ -55,10 +61,3 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while it shifts"
-
-# Functional inputs during shift
-[[crossing]]
-scheme = "other"
-from = ["ce_valid", "ce_data", "ce_prb", "ce_ant", "ce_group", "ce_exp", "ce_first", "ce_last", "rpt_ready", "ring_in_valid", "ring_in_data", "ring_in_first", "ring_out_ready"]
-modes = ["shift"]
-reason = "every scan flop takes SI while scan_en is high, so no functional input is captured, and the tester holds them steady"

@@ -1,0 +1,31 @@
+# Finish: fill, final database, DEF, netlist and abstract
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set base [file rootname $::env(OUT)]
+
+# Fill
+# Decap cells carry M1 shapes that can meet the router's M1 pin patches, so
+# rows are filled with plain filler only.
+set filler_cells {}
+foreach vt {L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_count
+  }
+}
+puts "filler cells: $fill_count"
+
+# Views
+write_db $::env(OUT)
+write_def $base.def
+write_verilog $base.v
+write_verilog -include_pwr_gnd $base.pg.v
+write_abstract_lef -bloat_occupied_layers $base.lef
