@@ -52,9 +52,9 @@ report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack \
 # Repair on global route parasitics
 # The resizer reroutes the nets it changes itself. Legalization then moves
 # neighbours, whose nets are rerouted incrementally after each round.
-# Long scan and output nets broke the slew limit only once extracted, so
-# repair_design keeps a 10% slew margin.
-repair_design -slew_margin 10
+# Long nets broke the slew limit only once extracted, by up to 18% at FF on
+# a fanout-87 net with a 10% margin, so repair_design keeps a 25% margin.
+repair_design -slew_margin 25
 elapsed repair_design
 global_route -start_incremental
 detailed_placement

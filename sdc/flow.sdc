@@ -72,13 +72,19 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan ports
 # The shift budget of 3 ns at 10 ns leaves 7 ns. Here the port hops get the
-# whole core cycle instead, which is tighter, and keep their hold checks.
-set scan_inputs [get_ports scan_in[*]]
-set_input_delay {*}$core_outside -max 0 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set scan_outputs [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -max 0 $scan_outputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+# whole cycle of their chain's clock instead, which is tighter, and keep their
+# hold checks. Chain 15 shifts on ring_clk; timed against clk, its ports fell
+# under the crossing's hold false path and missed hold in shift mode.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max 0 [get_ports scan_in[15]]
+set_input_delay {*}$ring_outside -min 0 [get_ports scan_in[15]]
+set_output_delay {*}$ring_outside -max 0 [get_ports scan_out[15]]
+set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[15]]
 
 # Resets
 # rst_n and ring_rst_n assert asynchronously and are released through their
