@@ -83,8 +83,8 @@ Size and lane count
 
 The statement of work plans about 50,000 cells and lets ``ENGINE_LANES`` move between 3 and 6 to come
 near it. ``ENGINE_LANES`` is 3. The table gives the plan's cells per unit against the synthesis of the
-three-lane RTL after the pipelining for placed timing. The synthesised figures include the flops and,
-for the bank array, the twenty SRAMs.
+frozen three-lane RTL. The synthesised figures include the flops, and the twenty SRAMs are counted with
+the wrappers.
 
 .. list-table:: Cells per unit
    :header-rows: 1
@@ -95,28 +95,28 @@ for the bank array, the twenty SRAMs.
      - Synthesised, 3 lanes
    * - ``qf_engine``
      - 20,000 (four lanes)
-     - 52,207
+     - 52,143
    * - ``accum_lane`` x4
      - 12,000
-     - 12,477
+     - 12,541
    * - ``ce_ingress``
      - 4,000
-     - 11,480
+     - 11,783
    * - ``select_unit``
      - 3,000
-     - 10,788
+     - 10,889
    * - ``bank_array``
      - 6,000
-     - 3,064
+     - 3,063
    * - ``accum_ctrl``
      - 1,500
-     - 1,288
+     - 1,075
    * - ``report_tx``, ``ring_node``, ``cfg_sync``, ``seq_ctrl``, wrappers
      - 3,500
-     - 1,702
+     - 1,745
    * - total
      - 50,000
-     - 93,006
+     - 93,239
 
 No lane count reaches the 50,000 estimate. The first synthesis of the complete RTL gave 81,327 cells
 at three lanes and 92,295, 107,318 and 118,488 at four, five and six. Each engine lane costs about
@@ -838,7 +838,7 @@ scan flop area) and 5,617.9 um2 of SRAM. That called for 33,744.9 um2 of core an
 gave 477 rows by 4,850 sites, a core of 261.900 x 128.790 um at 56.02% and a die of
 266.220 x 133.110 um.
 
-.. list-table:: Outline of the current netlist (three lanes, make place at commit 9394c0d)
+.. list-table:: Outline of the frozen netlist (three lanes, make floorplan at commit 11f4478)
    :header-rows: 1
    :widths: 40 60
 
@@ -847,7 +847,7 @@ gave 477 rows by 4,850 sites, a core of 261.900 x 128.790 um at 56.02% and a die
    * - die
      - 260.280 x 130.140 um (exactly 2:1), margins of 2.16 um
    * - core, rows and sites
-     - 255.960 x 125.820 um, 466 rows of 4,740 sites, 55.93% starting utilization
+     - 255.960 x 125.820 um, 466 rows of 4,740 sites, 55.98% starting utilization
    * - west strip, central gap and east strip
      - 25.155 um, 67.081 um and 20.124 um
    * - band between the SRAM rows
@@ -1005,7 +1005,25 @@ limits, a ``[frozen]`` table and the final port budgets.
 RTL freeze
 ==========
 
-The RTL is not frozen yet. ``ENGINE_LANES`` is 3, and the report-time table is taken from the RTL's
-schedule. At freeze the outline is set from the frozen netlist by the steps of the floorplan section
-and joins the specification's targets, and the cell and report-time tables are checked against the
-frozen RTL.
+The RTL is frozen at commit 5bb8023, the last change to ``rtl/``. Later RTL changes need a reason from a
+report, a review or a failing test. ``ENGINE_LANES`` is 3. The frozen netlist is the synthesis of that
+RTL by flow/synth.tcl as of commit 11f4478, which keeps the RTL's register names and state encoding:
+93,239 cells with the twenty SRAMs. By the steps of the floorplan section it gives 18,029.1 um2 to
+place (12,411.2 um2 of cells with its 8,768 flops at scan flop area, and 5,617.9 um2 of SRAM), which
+calls for 32,194.8 um2 of core and H = 125.800 um. The nearer whole row count is 466, so the outline
+that joins the specification's targets is as follows.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die
+     - 260.280 x 130.140 um, exactly 2:1
+   * - core
+     - 255.960 x 125.820 um, 2.16 um from each die edge
+   * - rows and sites
+     - 466 rows of 4,740 sites
+   * - starting utilization
+     - 55.98%
