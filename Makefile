@@ -23,7 +23,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place cts route finish model model-test function check early image scan-flush xprop vt-share test feed-points final-checks views signoff clean FORCE
+.PHONY: all synth floorplan scan place cts route finish model model-test function check early image scan-flush xprop vt-share test feed-points final-checks views signoff route-image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -135,6 +135,12 @@ $(REPORT_DIR)/place.png: $(FLOW_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -exit flow/layout_image.py $< $@ > $(LOG_DIR)/image.log 2>&1 || \
 	  { tail -n 20 $(LOG_DIR)/image.log; exit 1; }
 
+# Picture of the routed block
+route-image: $(REPORT_DIR)/route.png
+$(REPORT_DIR)/route.png: $(FLOW_DIR)/6_route.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -exit flow/layout_image.py $< $@ > $(LOG_DIR)/route_image.log 2>&1 || \
+	  { tail -n 20 $(LOG_DIR)/route_image.log; exit 1; }
+
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.early \
@@ -180,10 +186,10 @@ final-checks: $(FLOW_DIR)/7_finish.odb
 	  { tail -n 40 $(LOG_DIR)/check_plan.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/check_plan.log
 
-# Every check of the sign-off command on the finished block, then our own
-signoff: $(FLOW_DIR)/7_finish.gds views
+# Every check of the sign-off command on the finished block, after our own
+# (make -k runs it even when one of ours fails)
+signoff: $(FLOW_DIR)/7_finish.gds views final-checks
 	signoff run signoff/winchcombe.toml -j $(THREADS)
-	$(MAKE) final-checks
 
 clean:
 	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff build/scan build/scan_final build/xprop

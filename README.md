@@ -77,6 +77,12 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
 | `make route` | clock tree and routing after placement (not part of `make test`) |
+| `make finish` | fill, final database, DEF, netlist, abstract LEF and GDS (`flow/stream.py`) |
+| `make views` | SPEF and Liberty of the finished block, one corner per session |
+| `make -k signoff` | the finished block and its views, `make final-checks`, then the whole `signoff run` |
+| `make final-checks` | own checks on the finished block: scan flush, SLVT share, four-state run, plan check |
+| `make feed-points` | regenerates `signoff/feed_points.toml`, the IR run's supply sources |
+| `make route-image` | picture of the routed block |
 | `make check` | holds the placed design to the floorplan and scan plan (`flow/check_plan.py`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush` | shifts a sequence through all sixteen chains of the placed netlist (Verilator) |
