@@ -8,8 +8,7 @@ design's own hazards. Findings R1 to R10 come from that review, and S1 to S4 fro
 the plan after the engine and the configuration crossing changed. Each row gives the case that fails,
 the fix now in the specification, and the test or run that covers it. The testbench runs are named by
 their case, the model unit tests are in ``model/test_model.py``, and the plan check is
-``flow/check_plan.py`` on the placed design. Sign-off runs that have not been made yet are marked
-"not run yet".
+``flow/check_plan.py`` on the placed design.
 
 .. list-table::
    :header-rows: 1
@@ -60,14 +59,16 @@ their case, the model unit tests are in ``model/test_model.py``, and the plan ch
      - medium
      - No macro power is added. The SRAM clocks are never gated, so each SRAM draws the Liberty's
        5.7 mW, above the 4 mW that the statement of work assumes.
-     - sign-off power and ir runs, with the per-SRAM power quoted in the run record (not run yet)
+     - sign-off power and ir runs of runs/signoff_pass.rst: 5.84 mW per SRAM in the workload, drop
+       1.72% at most
    * - R6
      - The block appeared to take the whole 3% IR budget, leaving nothing for the chip grid above it.
      - medium
      - None to the limit. The 3% is the block's own share, measured from the points where the chip
        grid feeds it, and the block is flat. The integration notes give the feed pitch and the current
        per rail.
-     - sign-off ir run with its sources stated (not run yet), integration notes (not written yet)
+     - sign-off ir run with its sources at an assumed 21.6 um M8 pitch (runs/signoff_pass.rst), and
+       doc/integration.rst with that pitch and 214 mA per rail
    * - R7
      - A 210 x 105 um core with a 2 um margin gives a 214 x 109 um die, 1.963:1, and 105 um is not a
        whole number of rows.
@@ -101,7 +102,9 @@ their case, the model unit tests are in ``model/test_model.py``, and the plan ch
      - medium
      - The flow's own SDC leaves ``scan_en`` and ``test_mode`` free, and only the sign-off mode SDCs set
        them by case analysis.
-     - shift-mode sign-off timing and a scan shift simulation through every chain (both not run yet)
+     - shift-mode sign-off timing of runs/signoff_pass.rst (met at every corner, after chain 15's
+       ports were timed on ``ring_clk`` in the flow SDC), and the scan flush of all sixteen chains of
+       the final netlist
    * - S1
      - The sets held ``h_i conj(h_j)``, the conjugate of the covariance needed. In the (16,1) layout
        with a path ``h_k = exp(-j 2 pi 8 k / 64)``, beam 8 receives the full sum 16, but the quadratic
@@ -128,7 +131,8 @@ their case, the model unit tests are in ``model/test_model.py``, and the plan ch
      - A COMMIT register, a ring-side snapshot that a ring reset does not clear, and a 4-phase
        request and acknowledge. The core activates its received copy at occasion start, and the
        transfer is repeated after a core reset.
-     - reset_ring and ring runs, sign-off crossing check (not run yet)
+     - reset_ring and ring runs, and the sign-off crossings check on the final netlist
+       (runs/signoff_pass.rst)
    * - S4
      - After a reset in mid-packet, the start of the next packet could not be recognized on the report
        stream or on the ring.

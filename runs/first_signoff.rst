@@ -70,7 +70,10 @@ The slew misses appeared only after extraction. The route stage's
 ``repair_design`` kept a 10% slew margin at global route, and the worst pin
 came out 18% over at FF, so the margin is now 25%.
 
-The clock slew miss is not yet fixed.
+Nothing was changed for the clock slew miss. The leaf net's driver stood
+about 30 um from its flops, with a dummy load beside it. In the next pass
+(signoff_pass) the ring clock tree came out differently and the clocks check
+passed at 44.3 ps, but the cause was not removed.
 
 Per-SRAM power
 --------------

@@ -7,54 +7,62 @@ co-phasing of each subband, and reports i1, i2 and metrics on a 64-bit stream. I
 block in ASAP7 with twenty 128x64 two-port SRAMs, clocked at 1.06 GHz (943 ps) at SS 0.63 V 100 C,
 and configured over a 16-bit register ring in its own 250 MHz clock.
 
-![placed block](runs/place.png)
+![routed block](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the chip integration notes are in
+[doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-Figures are from commit 9394c0d: the testbench and sign-off function checks on its RTL, and
-`make place` for the layout (record in [runs/place_3lanes.rst](runs/place_3lanes.rst)).
-Timing is at the placement stage with ideal clocks and estimated parasitics, so nothing
-below is signed off.
+Figures are from commit 823f3ea, the frozen RTL (5bb8023) built by `make finish` to GDS and
+judged by the whole sign-off run `signoff run signoff/winchcombe.toml` (record in
+[runs/signoff_pass.rst](runs/signoff_pass.rst), figures in runs/signoff.csv). The block is one
+flat level, so the sign-off command's flat timing is the block's own timing. The run ended
+SIGNOFF FAIL on two misses, setup by 6.2 ps and one net's slew, both listed in
+`signoff/pending`, so the block is not signed off.
 
 | target (statement of work) | measured | from |
 |---|---|---|
-| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | placed WNS -27.4 ps, TNS -0.24 ns (goal for this stage: no worse than -47 ps) | `make place`, runs/place_3lanes.rst |
-| hold at FF, uncertainty 8 ps | first routed trial: WNS -19.8 ps at FF (setup -29.1 ps at SS), extracted parasitics | `make route`, runs/cts_trial.rst |
+| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup WNS -6.2 ps, TNS -20.3 ps (4 endpoints), extracted | `signoff run`, slack |
+| hold at every corner, uncertainty 8 ps | met: +1.7 ps at FF, +9.5 ps at TT, +13.5 ps at SS, both modes | `signoff run`, slack |
+| scan shift at 10 ns | setup and hold met at every corner | `signoff run`, slack (mode shift) |
+| Liberty slew, capacitance and fanout limits | 47 pins over the slew limit at SS (53 at FF), all on one net | `signoff run`, electrical |
 | at most 134 cycles per vector (same subband) | 134 | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | testbench workload run, `FIGURE report_cycles` |
-| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,006 synthesised, 95,871 placed at 3 lanes (nearest count) | runs/synth_lanes.rst |
-| SLVT at most 32% of cells | 14.4% of the placed core cells (19.8% synthesised) | `make vt-share` |
-| 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die, 255.960 x 125.820 um core, 55.93% | `make check` |
-| no region over 65% cell density | 57.0% highest (band east) | `make check` |
-| signal routing M1 to M7 | global route on M2 to M7, no overflow on any layer | runs/place_3lanes.rst |
-| static IR drop within 3% per rail | not run | |
-| channel estimates west, report east, ring and scan south (revision A) | pins placed so, checked by `make check` | flow/check_plan.py |
-| I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | the flow closes on revision B's; sign-off SDCs state revision A's | sdc/ |
-| full scan, 16 chains | 15 chains of 582 to 583 core flops, chain 15 of 98 ring flops | `make check` |
-| sign-off (`signoff run`) | lock, design, bench, coverage (99.6% of lines, 97.9% of branches) and mutants pass; early run on the placed database passes (SIGNOFF PARTIAL); no whole run yet | `make function`, `make early` |
+| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised, 102,172 placed at 3 lanes (nearest count) | runs/synth_lanes.rst, `signoff run` |
+| SLVT at most 32% of cells | 16.5% of the final core cells | `make final-checks` |
+| 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die, 255.960 x 125.820 um core, 55.98% | `make final-checks` (plan check) |
+| no region over 65% cell density | 56.8% highest (gap band) | `make final-checks` (plan check) |
+| signal routing M1 to M7 | M2 to M7, no global-route overflow, no router or DRC violation beyond the kit's stock classes | `signoff run`, routing and drc |
+| static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD, 1.72% on VSS, with each SRAM at 5.84 mW from its Liberty | `signoff run`, power and ir |
+| channel estimates west, report east, ring and scan south (revision A) | pins placed so | `make final-checks` (plan check) |
+| I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | sign-off SDCs state revision A's and pass the port checks; the flow closes on revision B's | `signoff run`, sdc and clocks |
+| full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops; all 16 flushed on the final netlist | `make final-checks` |
+| function, equivalence, crossings | bench, gatesim (24 runs), coverage (99.6% lines, 97.9% branches), mutants (27 of 30, 18 of 20), rtl, equiv, crossings, LVS pass | `signoff run` |
 
 ## What is closed and what is open
 
-Closed so far: the specification, interface and review documents; the bit-exact reference
-model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3; the testbench,
-whose twelve runs pass; mutants (27 of 30 and 18 of 20 caught); constraints for both modes;
-synthesis, floorplan with power grid, scan insertion and placement, with placed setup timing
-within the stage's goal and every plan check passing.
+Closed: the specification, interface, review and integration documents; the bit-exact reference
+model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3, frozen at commit
+5bb8023 (doc/spec.rst gives the outline that the frozen netlist yields); the testbench, whose
+twelve runs pass; constraints for both modes; every stage from synthesis to GDS and the hand-off
+views; and every sign-off check but two.
 
 Open:
 
-- The block is not signed off. A first clock tree and detailed route (runs/cts_trial.rst) ended
-  with no router violations but missed setup by 29.1 ps at SS and hold by 19.8 ps at FF, with 189
-  slew misses, because the route stage did no repair. The route stage now repairs on global-route
-  parasitics (runs/route_repair.rst: setup -8.4 ps, hold met, no slew misses at global route), but
-  its detailed route has not finished in a recorded run. There is no GDS, power, IR or whole
-  `signoff run`, so DRC, LVS, IR drop and the signed-off slack are unknown.
-- Placed setup still misses by 27.4 ps in the engine's slice multiply (73 endpoints).
+- Setup misses by 6.2 ps at SS on four paths from `u_banks.acc_rd_data` into `u_engine.wide_acc`.
+  The capturing flops sit behind the wide-accumulator clock gate, whose branch came out 89 ps
+  early once routed (runs/signoff_pass.rst).
+- 47 to 53 pins break the 320 ps slew limit, all loads of the fanout-86 net of
+  `u_engine.w_shift[5][2]`. Timing repair at global route left the net unsplit, and no repair
+  ran after it.
+- No ECO on the routed database has been written or run yet, and revision B has not started.
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
   The locked limits plan 100,000 cells, so the size check allows 150,000.
+- DRC is judged on 76 of the die's 378 windows, as the command samples them, and the SRAM is a
+  black box to DRC and LVS, since the kit has no layout for it. Its power rests on a
+  typical-only model.
 - Mutants that survive: a bank read enable without reset and an engine read valid without
   reset (the next access overwrites both), an engine clock gate held open (power only), the
   configuration copy taken again while the request is high (the snapshot does not change then),
@@ -62,7 +70,7 @@ Open:
   case run).
 - The chain-balance stop in `flow/stitch.tcl` has not been seen to fail (runs/own_checks.rst).
 - `make test` takes about 45 minutes, over the 20-minute aim, mostly the timing-driven placement.
-- The RTL is not frozen, and revision B has not started.
+  `make -k signoff` takes about three hours on 8 to 12 threads, half of it in detailed routing.
 
 ## Building and testing
 
@@ -103,6 +111,6 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 | `tests/cases/` | testbench inputs and expected report beats, generated by `model/gen_cases.py` |
 | `sdc/` | constraints: `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the plan check |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configuration, the specification's locked limits, the IR feed points (generated) and the open misses (`pending`) |
 | `runs/` | run table, run records and the layout picture |
-| `doc/` | specification, interface and review |
+| `doc/` | specification, interface, integration notes and review |
