@@ -35,7 +35,9 @@ Sign-off
 --------
 
 The run ended SIGNOFF FAIL with 26 checks passed and two failed, slack and
-electrical. Both misses now stand in signoff/pending.
+electrical. Both misses now stand in signoff/pending. A run of those two
+checks alone with the pending rows in place (``--only slack,electrical``)
+then printed OPEN for both and SIGNOFF PARTIAL.
 
 =================  ==========================================================================
 check              result
