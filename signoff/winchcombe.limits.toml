@@ -83,3 +83,8 @@ max = 134
 [[goal]]
 figure = "bench_report_cycles"
 max = 20000
+
+# outline fixed at RTL freeze: 260.280 x 130.140 um die, 2:1, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33873
