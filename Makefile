@@ -23,7 +23,7 @@ SHELL := /bin/bash
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all synth floorplan scan place cts route finish model model-test function check early image scan-flush xprop vt-share test feed-points final-checks views signoff route-image clean FORCE
+.PHONY: all synth floorplan scan place cts route eco finish model model-test function check early image scan-flush xprop vt-share test feed-points final-checks views signoff route-image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -68,23 +68,29 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.hash
 	SYNCHRONIZERS=$(REPORT_DIR)/synchronizers.txt \
 	  $(call run_stage,flow/scan.tcl,$(FLOW_DIR)/2_floorplan.odb,$@,3_scan)
 
-$(eval $(call stage_hash,4_place,$(FLOW_DIR)/3_scan.odb $(SETUP) flow/place.tcl flow/stitch.tcl sdc/flow.sdc,))
+$(eval $(call stage_hash,4_place,$(FLOW_DIR)/3_scan.odb $(SETUP) flow/place.tcl flow/stitch.tcl flow/scan_enable_tree.tcl sdc/flow.sdc,))
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
 	$(call run_stage,flow/place.tcl,$(FLOW_DIR)/3_scan.odb,$@,4_place)
 
 # Clock tree and routing
 # The clock tree runs on 4 threads: its repair gains nothing from more.
-$(eval $(call stage_hash,5_cts,$(FLOW_DIR)/4_place.odb $(SETUP) flow/cts.tcl sdc/flow.sdc,))
+$(eval $(call stage_hash,5_cts,$(FLOW_DIR)/4_place.odb $(SETUP) flow/cts.tcl flow/timing_reports.tcl sdc/flow.sdc,))
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	THREADS=4 $(call run_stage,flow/cts.tcl,$(FLOW_DIR)/4_place.odb,$@,5_cts)
 
-$(eval $(call stage_hash,6_route,$(FLOW_DIR)/5_cts.odb $(SETUP) flow/route.tcl sdc/flow.sdc,))
+$(eval $(call stage_hash,6_route,$(FLOW_DIR)/5_cts.odb $(SETUP) flow/route.tcl flow/timing_reports.tcl sdc/flow.sdc,))
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash
 	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/route.tcl,$(FLOW_DIR)/5_cts.odb,$@,6_route)
 
-$(eval $(call stage_hash,7_finish,$(FLOW_DIR)/6_route.odb $(SETUP) flow/finish.tcl flow/stream.py,))
+# Post-route ECO on extracted parasitics
+$(eval $(call stage_hash,6_eco,$(FLOW_DIR)/6_route.odb $(SETUP) flow/eco.tcl flow/timing_reports.tcl sdc/flow.sdc,))
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.hash
+	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/eco.tcl,$(FLOW_DIR)/6_route.odb,$@,6_eco)
+	@head -n 3 $(REPORT_DIR)/eco_cells.rpt
+
+$(eval $(call stage_hash,7_finish,$(FLOW_DIR)/6_eco.odb $(SETUP) flow/finish.tcl flow/stream.py,))
 $(FLOW_DIR)/7_finish.odb: $(FLOW_DIR)/7_finish.hash
-	$(call run_stage,flow/finish.tcl,$(FLOW_DIR)/6_route.odb,$@,7_finish)
+	$(call run_stage,flow/finish.tcl,$(FLOW_DIR)/6_eco.odb,$@,7_finish)
 	$(KLAYOUT_PYTHON) flow/stream.py $(FLOW_DIR)/7_finish.def $(FLOW_DIR)/7_finish.gds > $(LOG_DIR)/7_stream.log 2>&1 || \
 	  { rm -f $@; tail -n 20 $(LOG_DIR)/7_stream.log; exit 1; }
 	@tail -n 1 $(LOG_DIR)/7_stream.log
@@ -106,7 +112,8 @@ $(FLOW_DIR)/3_scan.hash: $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/4_place.hash: $(FLOW_DIR)/3_scan.odb
 $(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/6_route.hash: $(FLOW_DIR)/5_cts.odb
-$(FLOW_DIR)/7_finish.hash: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/6_eco.hash: $(FLOW_DIR)/6_route.odb
+$(FLOW_DIR)/7_finish.hash: $(FLOW_DIR)/6_eco.odb
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -114,6 +121,7 @@ scan: $(FLOW_DIR)/3_scan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 route: $(FLOW_DIR)/6_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
 finish: $(FLOW_DIR)/7_finish.gds
 
 # Reference model cases
@@ -137,14 +145,15 @@ $(REPORT_DIR)/place.png: $(FLOW_DIR)/4_place.odb
 
 # Picture of the routed block
 route-image: $(REPORT_DIR)/route.png
-$(REPORT_DIR)/route.png: $(FLOW_DIR)/6_route.odb
+$(REPORT_DIR)/route.png: $(FLOW_DIR)/6_eco.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -python -exit flow/layout_image.py $< $@ > $(LOG_DIR)/route_image.log 2>&1 || \
 	  { tail -n 20 $(LOG_DIR)/route_image.log; exit 1; }
 
 # Constraints and taps on the placed design
+SIGNOFF_OUT ?= build/signoff
 early: $(FLOW_DIR)/4_place.odb
-	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.early \
-	  --early $(FLOW_DIR)/4_place.odb
+	signoff run signoff/winchcombe.toml -j $(THREADS) -D flow=$(FLOW_DIR) \
+	  --out $(SIGNOFF_OUT)/winchcombe.early --early $(FLOW_DIR)/4_place.odb
 
 # Scan shift through every chain of the placed netlist
 scan-flush: $(FLOW_DIR)/4_place.odb
@@ -166,10 +175,33 @@ model-test:
 
 # Sign-off function checks on the RTL: lock, design, testbench, coverage and mutants
 function:
-	signoff run signoff/winchcombe.toml -j $(THREADS) --out build/signoff/winchcombe.function \
+	signoff run signoff/winchcombe.toml -j $(THREADS) --out $(SIGNOFF_OUT)/winchcombe.function \
 	  --only lock,design,bench,coverage,mutants
 
-test: model-test bench function check early
+# CI run
+# The flow stops after global placement and scan stitching, in a folder of
+# its own so that its 4_place.odb is never taken for the full flow's. The
+# placement and the function checks run side by side on 4 threads each, then
+# the plan check and the early run together on at most 7.
+CI_DIR := build/ci
+CI_FLOW := FLOW_DIR=$(CI_DIR)/flow SIGNOFF_OUT=build/signoff_ci
+.PHONY: ci-place ci-function ci-checks
+
+ci-place:
+	PLACE_STOP=global $(MAKE) $(CI_FLOW) -j 1 THREADS=4 place
+
+ci-function:
+	$(MAKE) -j 1 THREADS=4 BENCH_DIR=$(CI_DIR)/bench SIGNOFF_OUT=build/signoff_ci \
+	  model-test bench function
+
+# The early run times two modes at three corners, six runs at once. The plan
+# check takes one thread.
+ci-checks:
+	PLACE_STOP=global $(MAKE) $(CI_FLOW) -j 2 THREADS=6 check early
+
+test:
+	$(MAKE) -j 2 ci-place ci-function
+	$(MAKE) ci-checks
 
 # Supply feed points for the IR run, from the floorplan's grid
 feed-points: $(FLOW_DIR)/2_floorplan.odb
@@ -188,8 +220,10 @@ final-checks: $(FLOW_DIR)/7_finish.odb
 
 # Every check of the sign-off command on the finished block, after our own
 # (make -k runs it even when one of ours fails)
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/7_finish.gds views final-checks
-	signoff run signoff/winchcombe.toml -j $(THREADS)
+	signoff run signoff/winchcombe.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff build/scan build/scan_final build/xprop

@@ -2,7 +2,9 @@
 
 Run as: openroad -python -exit flow/check_plan.py [STAGE_DIR]
 STAGE_DIR (default build/flow) holds 3_scan.odb, 4_place.odb and 4_place_grt.odb.
+With PLACE_STOP=global, 4_place.odb is a global placement and has no global route.
 """
+import os
 import re
 import sys
 from pathlib import Path
@@ -21,12 +23,17 @@ CLOCK_PIN_WINDOW = 5.0
 CORE_CHAINS = 15
 RING_CHAIN = 15
 CHAIN_SPREAD = 1.10
+# A global placement leaves a few cells over the macros for the legalizer to
+# move out. Macros that the placer did not keep clear would draw about a sixth
+# of the cell area, their share of the core.
+GLOBAL_UNDER_MACRO = 0.01
 MACRO = "fakeregfile_128x64"
 TAP = "TAPCELL"
 ALLOWED_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 
 failures = []
+global_only = os.environ.get("PLACE_STOP") == "global"
 
 
 def check(ok, label, detail=""):
@@ -194,13 +201,23 @@ def check_macros(block):
 def check_keepouts(block, macros):
     boxes = [box(inst.getBBox()) for inst in macros]
     under = []
+    under_area = 0
+    cell_area = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         cell = box(inst.getBBox())
-        if any(overlap(cell, macro) for macro in boxes):
+        cell_area += (cell[2] - cell[0]) * (cell[3] - cell[1])
+        covered = sum(overlap(cell, macro) for macro in boxes)
+        if covered:
             under.append(plain(inst.getName()))
-    check(not under, "no cell under a macro", f"{len(under)} cells, first {under[:3]}" if under else "")
+            under_area += covered
+    if global_only:
+        share = under_area / cell_area if cell_area else 1.0
+        check(share <= GLOBAL_UNDER_MACRO, "cells under the macros at most 1% of the cell area (global placement)",
+              f"{len(under)} cells, {100 * share:.3f}%")
+    else:
+        check(not under, "no cell under a macro", f"{len(under)} cells, first {under[:3]}" if under else "")
     hard = [b for b in block.getBlockages() if not b.isSoft() and b.getMaxDensity() in (0, 100)]
     for inst in macros:
         covered = any(overlap(box(b.getBBox()), box(inst.getBBox())) == inst.getBBox().getDX() * inst.getBBox().getDY()
@@ -465,7 +482,13 @@ def main():
             check_density(placed, macros)
         check_pins(placed)
         check_chains(placed)
-    routed = load(stage_dir / "4_place_grt.odb")
+    # A placement stopped after global placement has no global route, so its
+    # layers are judged on the power grid and the pins alone.
+    if global_only:
+        print("note: global placement without global route, routing layers judged on the grid and pins")
+        routed = placed
+    else:
+        routed = load(stage_dir / "4_place_grt.odb")
     if routed:
         check_layers(routed)
     print(f"{len(failures)} failed" if failures else "plan check passed")

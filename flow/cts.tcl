@@ -41,102 +41,85 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 elapsed register_tree
 
-# Clock branches
-# A register belongs to the first clock gate above it, or to the free branch
-# when its buffers lead straight to the clk port.
-proc branch_of {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return free
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-      return free
-    }
-  }
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Late arrival at the slow corner and early arrival at the fast corner
-proc clock_arrivals {pins} {
-  set slow {}
-  set fast {}
-  foreach pin $pins {
-    lappend slow [get_property $pin arrival_max_rise]
-    lappend fast [get_property $pin arrival_min_rise]
-  }
-  return [list $slow $fast]
-}
-
-set register_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne $macro_name} {
-    lappend register_pins $pin
-  }
-}
-set branches [dict create]
-foreach pin $register_pins {
-  dict lappend branches [branch_of [sta::sta_to_db_pin $pin]] $pin
-}
-
-proc branch_table {title} {
-  set lines [list $title [format "  %-44s %5s %18s %18s" branch sinks "slow late min/mean/max" "fast early min/mean/max"]]
-  dict for {branch pins} $::branches {
-    lassign [clock_arrivals $pins] slow fast
-    lappend lines [format "  %-44s %5d %6.1f %5.1f %5.1f %6.1f %5.1f %5.1f" $branch [llength $pins] \
-      [tcl::mathfunc::min {*}$slow] [mean $slow] [tcl::mathfunc::max {*}$slow] \
-      [tcl::mathfunc::min {*}$fast] [mean $fast] [tcl::mathfunc::max {*}$fast]]
-  }
-  return [join $lines \n]
-}
-set branch_report [branch_table "Clock branches after the register tree (ps)"]
+# Clock branches on global-route parasitics
+# Placement estimates put every clock wire on M5. Balanced on them, the wide
+# accumulator's gate read 12 ps late once routed and the ingress beat gate
+# 43 ps late, against 11 ps at the tree, so the branches are judged on a
+# global route of the whole block.
+source flow/timing_reports.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set branches [collect_branches]
+set branch_report [branch_table "Clock branches after the register tree, global route (ps)" $branches]
 puts $branch_report
+elapsed register_tree_route
 
 # Clock gate balance
-# The tree builder balances gated branches against the free one only
-# coarsely, and left some 40 ps early at the slow corner. A gate whose
-# registers are early by more than 12 ps there, a little over half the 21 ps
-# of a BUFx2, gets one in front of its clock pin, one round at a time.
-set free_mean [mean [lindex [clock_arrivals [dict get $branches free]] 0]]
+# Every gated branch must end within 15 ps of the free branch's mean late
+# arrival at the slow corner. A branch early by more gets a BUFx2 (about 20
+# ps) in front of its gate, built in odb because insert_buffer crashes in
+# the legalizer (SIGFPE in pointOffMacro) while a global route is open. A branch late by more has its gate moved to the
+# input net of the tree buffer that drives it, one level up (30 to 40 ps).
+set balance_window 15.0
+set delay_master [$db findMaster $delay_buffer]
 set delay_count 0
-for {set round 0} {$round < 3} {incr round} {
-  set inserted 0
-  dict for {branch pins} $branches {
-    if {$branch eq "free"} {
-      continue
-    }
-    set gap [expr {$free_mean - [mean [lindex [clock_arrivals $pins] 0]]}]
-    if {$gap < 12.0} {
+set moved_gates {}
+set dbu [$block getDefUnits]
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  global_route -start_incremental
+  dict for {branch offset} [branch_offsets $branches] {
+    if {$branch eq "free" || abs($offset) <= $balance_window} {
       continue
     }
     set gate [$block findInst $branch]
-    set location [$gate getLocation]
-    set dbu [$block getDefUnits]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $branch/CLK] \
-      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-      -buffer_name clk_balance_$delay_count -net_name clk_balance_$delay_count
-    incr delay_count
-    incr inserted
+    set clock_pin [$gate findITerm CLK]
+    if {$offset < 0} {
+      set delay [odb::dbInst_create $block $delay_master clk_balance_$delay_count]
+      set delay_net [odb::dbNet_create $block clk_balance_$delay_count]
+      $delay_net setSigType CLOCK
+      $delay setLocation {*}[$gate getLocation]
+      $delay setPlacementStatus PLACED
+      [$delay findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $delay_net
+      [$delay findITerm Y] connect $delay_net
+      incr delay_count
+      incr changed
+      continue
+    }
+    set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set upper_net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    set old_net [[$driver findITerm Y] getNet]
+    if {[llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+    lappend moved_gates $branch
+    incr changed
   }
-  estimate_parasitics -placement
-  set free_mean [mean [lindex [clock_arrivals [dict get $branches free]] 0]]
-  if {$inserted == 0} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {$changed == 0} {
     break
   }
 }
-puts "clock gate balance: $delay_count delay buffers"
-set balance_report [branch_table "Clock branches after gate balance (ps)"]
+puts "clock gate balance: $delay_count delay buffers, gates moved up: $moved_gates"
+set balance_report [branch_table "Clock branches after gate balance, global route (ps)" $branches]
 puts $balance_report
 elapsed gate_balance
+estimate_parasitics -placement
 
 # SRAM branch
 # The SRAM inputs need 50 ps of hold, and the registers that drive them
@@ -144,6 +127,7 @@ elapsed gate_balance
 # 50 ps before the registers' mean there covers that with room for the
 # registers' own spread, and costs about 100 ps of the write paths' 470 ps of
 # setup slack at the slow corner. The read paths gain as much.
+set register_pins [register_clock_pins]
 set sram_lead 50.0
 
 # The branch is a small H-tree built by hand: root at the core centre, a
@@ -276,15 +260,36 @@ read_sdc sdc/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Slack at one corner, in ps
-proc corner_slack {scene min_max} {
-  set corner [sta::find_scene $scene]
-  set check [expr {$min_max eq "max" ? "setup" : "hold"}]
-  return [format "%s %s wns %.1f tns %.1f" $scene $check \
-    [expr {1e12 * min(0.0, [sta::worst_slack_scene $corner $min_max])}] \
-    [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
-}
 puts "before repair: [corner_slack slow max], [corner_slack fast min]"
+
+# Scan enable delay line
+# scan_en's hold check falls on its launch edge, so the path through the
+# tree needs about the registers' insertion delay at the fast corner. BUFx2s
+# go between the port and its input buffer until that slack is 15 ps, since
+# hold repair would put them at the 8,700 loads.
+set scan_enable_delays 0
+set port_net [[$block findBTerm scan_en] getNet]
+while {[scan_enable_slack min fast] < 15.0 && $scan_enable_delays < 40} {
+  set delay [odb::dbInst_create $block $delay_master scan_en_delay_$scan_enable_delays]
+  set delay_net [odb::dbNet_create $block scan_en_delay_$scan_enable_delays]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  $delay setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm Y] connect $delay_net
+  incr scan_enable_delays
+  estimate_parasitics -placement
+}
+puts "scan enable delay line: $scan_enable_delays buffers"
 
 # Repair at both corners
 set cells_before [llength [$block getInsts]]
@@ -302,7 +307,10 @@ elapsed repair_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+
+# Reports on a global route
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # Reports
 report_clock_skew -setup -scenes slow -digits 1 > $report_dir/cts_skew.rpt
@@ -312,8 +320,13 @@ report_clock_latency -clocks clk -scenes fast -digits 1 >> $report_dir/cts_laten
 set file [open $report_dir/cts_branches.rpt w]
 puts $file $branch_report
 puts $file $balance_report
-puts $file [branch_table "Clock branches after repair (ps)"]
+puts $file [branch_table "Clock branches after repair, global route (ps)" $branches]
 puts $file $sram_report
+close $file
+set scan_enable_summary [scan_enable_report "Scan enable after the clock tree, global route"]
+puts $scan_enable_summary
+set file [open $report_dir/cts_scan_enable.rpt w]
+puts $file $scan_enable_summary
 close $file
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.rpt

@@ -190,10 +190,24 @@ repair_tie_fanout -separation 1.0 $tie_low_cell/L
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set placement_density 0.60
-global_placement -timing_driven -routability_driven -density $placement_density
+set placement_modes {-timing_driven -routability_driven}
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  set placement_modes {-routability_driven}
+}
+global_placement {*}$placement_modes -density $placement_density
 
 # Scan chains
 source flow/stitch.tcl
+source flow/scan_enable_tree.tcl
+
+# CI stops after global placement
+# PLACE_STOP=global writes the globally placed, stitched database for the
+# early checks and skips repair and legalization. Its placement is not
+# timing driven, which takes 35 minutes of the 20 that CI may use.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  write_db $::env(OUT)
+  exit
+}
 
 # Repair
 estimate_parasitics -placement

@@ -13,22 +13,7 @@ proc elapsed {step} {
   puts [format "time %s %.1f min" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
 }
 
-# Slack at one corner, in ps
-proc corner_slack {scene min_max} {
-  set corner [sta::find_scene $scene]
-  set check [expr {$min_max eq "max" ? "setup" : "hold"}]
-  return [format "%s %s wns %.1f tns %.1f" $scene $check \
-    [expr {1e12 * min(0.0, [sta::worst_slack_scene $corner $min_max])}] \
-    [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]]
-}
-
-# Slew and capacitance misses
-# The fanout count crashes OpenSTA on this design, so fanout is only listed
-# by report_check_types.
-proc drv_count {} {
-  return [format "slew %d cap %d" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-}
+source flow/timing_reports.tcl
 
 # Global route
 # M8 and M9 belong to the chip grid. The placement's global route at a flat
@@ -67,6 +52,15 @@ set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10
 puts "hold repair added [expr {[llength [$block getInsts]] - $before_hold}] cells"
 elapsed repair_hold
+
+# Second design repair
+# Timing repair sizes up loads and removes buffers without looking at slew.
+# In one run it left a fanout-86 net on one BUFx10 after design repair had
+# split it, and nothing repaired it again, so design repair runs once more
+# on the same parasitics.
+puts "after timing repair: [drv_count]"
+repair_design -slew_margin 25
+elapsed repair_design_again
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
@@ -115,7 +109,13 @@ report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/route_hold.rpt
-report_clock_skew -setup -scenes slow -digits 1
-report_clock_skew -hold -scenes fast -digits 1
+report_clock_skew -setup -scenes slow -digits 1 > $report_dir/route_skew.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/route_skew.rpt
+puts [exec cat $report_dir/route_skew.rpt]
+set file [open $report_dir/route_branches.rpt w]
+puts $file [branch_table "Clock branches after routing, extracted (ps)" [collect_branches]]
+puts $file [scan_enable_report "Scan enable after routing, extracted"]
+close $file
+puts [exec cat $report_dir/route_branches.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_drv.rpt
 elapsed total

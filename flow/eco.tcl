@@ -1,0 +1,201 @@
+# Post-route ECO: repair on extracted parasitics, incremental routing
+source flow/setup.tcl
+source flow/timing_reports.tcl
+set ::clock_tree_built 1
+read_sdc sdc/flow.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set base [file rootname $::env(OUT)]
+set report_dir [file dirname $::env(OUT)]/reports
+file mkdir $report_dir
+set stage_start [clock seconds]
+proc elapsed {step} {
+  puts [format "time %s %.1f min" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
+}
+
+# Extraction
+# The kit has one set of extraction rules, read into both corners.
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+extract ${base}_before.spef
+set before_line "before: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max], [drv_count]"
+puts $before_line
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/eco_before_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_before_drv.rpt
+elapsed extract
+
+# Placement and connections before the ECO
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Global route
+# A new session has no global route in memory, and incremental global
+# routing needs one, so the whole block is routed globally first. Its guides
+# are cleared again on every net that the ECO leaves alone.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -allow_congestion
+elapsed global_route
+
+# Repair
+# Slew first, then setup and hold with small margins, all on the extracted
+# parasitics. Nets that the resizer changes fall back to estimates until
+# they are routed again.
+global_route -start_incremental
+repair_design -slew_margin 10
+elapsed repair_design
+repair_timing -setup -setup_margin 3
+elapsed repair_setup
+repair_timing -hold -hold_margin 3
+elapsed repair_hold
+
+# Legalization
+# Only new and resized cells may move: every other cell is locked around
+# detailed placement and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
+    continue
+  }
+  if {[lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells touched
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed_before $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $placed_before $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend moved $name
+  }
+}
+set removed {}
+dict for {name entry} $placed_before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+
+# Rerouting
+# Every net on a touched cell, and every net whose pins changed (a removed
+# buffer merges two nets), loses its wires and is routed again.
+set touched_nets [dict create]
+foreach name [concat $added $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched_nets $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched_nets $name $net
+  }
+}
+dict for {name net} $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+elapsed incremental_global_route
+
+# Detailed route of the touched nets
+# In a new session the detailed router routes every net that has a guide,
+# over the wires already there, which gave millions of shorts. Only the
+# touched nets keep their guides.
+dict for {name net} $pins_before {
+  if {![dict exists $touched_nets $name]} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+elapsed detailed_route
+
+# Timing after the ECO
+extract ${base}.spef
+set after_line "after: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max], [drv_count]"
+puts $before_line
+puts $after_line
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_drv.rpt
+report_clock_skew -setup -scenes slow -digits 1 > $report_dir/eco_skew.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/eco_skew.rpt
+
+set file [open $report_dir/eco_cells.rpt w]
+puts $file $before_line
+puts $file $after_line
+puts $file [format "cells added %d, resized %d, moved %d, removed %d, nets rerouted %d" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $touched_nets]]
+foreach {kind names} [list added $added resized $resized moved $moved removed $removed] {
+  foreach name [lsort $names] {
+    if {[$block findInst $name] ne "NULL"} {
+      puts $file "$kind $name [[[$block findInst $name] getMaster] getName]"
+    } else {
+      puts $file "$kind $name"
+    }
+  }
+}
+close $file
+set file [open $report_dir/eco_branches.rpt w]
+puts $file [branch_table "Clock branches after the ECO, extracted (ps)" [collect_branches]]
+puts $file [scan_enable_report "Scan enable after the ECO, extracted"]
+close $file
+puts [exec head -n 3 $report_dir/eco_cells.rpt]
+elapsed total
+
+write_db $::env(OUT)
