@@ -104,3 +104,9 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# The bound above also takes in scan_en, which is timed on clk, at the SE
+# pins of chain 15's ring flops. scan_en settles between shift and capture,
+# so these pins get the 6.6 ns of every other scan flop. Bounded to 943 ps,
+# the scan enable tree and its hold delay line missed by 135 ps.
+set_max_delay 6600 -from [get_ports scan_en] -to [get_clocks ring_clk]
