@@ -83,7 +83,7 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash
 	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/route.tcl,$(FLOW_DIR)/5_cts.odb,$@,6_route)
 
 # Post-route ECO on extracted parasitics
-$(eval $(call stage_hash,6_eco,$(FLOW_DIR)/6_route.odb $(SETUP) flow/eco.tcl flow/timing_reports.tcl sdc/flow.sdc,))
+$(eval $(call stage_hash,6_eco,$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(SETUP) flow/eco.tcl flow/timing_reports.tcl sdc/flow.sdc,))
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.hash
 	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/eco.tcl,$(FLOW_DIR)/6_route.odb,$@,6_eco)
 	@head -n 3 $(REPORT_DIR)/eco_cells.rpt

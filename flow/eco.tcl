@@ -14,22 +14,18 @@ proc elapsed {step} {
   puts [format "time %s %.1f min" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
 }
 
-# Extraction
-# The kit has one set of extraction rules, read into both corners.
-define_process_corner -ext_model_index 0 X
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-extract ${base}_before.spef
+# Parasitics of the routed block
+# The route stage's extraction is read here. Extracting in this session
+# before the detailed router runs left it with broken net connectivity
+# (checkConnectivity break on an untouched net, then a crash).
+read_spef -corner slow [file rootname $::env(IN)].spef
+read_spef -corner fast [file rootname $::env(IN)].spef
 set before_line "before: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max], [drv_count]"
 puts $before_line
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/eco_before_setup.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_before_drv.rpt
-elapsed extract
+elapsed read_spef
 
 # Placement and connections before the ECO
 proc net_pins {net} {
@@ -164,7 +160,12 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 elapsed detailed_route
 
 # Timing after the ECO
-extract ${base}.spef
+# The kit has one set of extraction rules, read into both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef ${base}.spef
+read_spef -corner slow ${base}.spef
+read_spef -corner fast ${base}.spef
 set after_line "after: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max], [drv_count]"
 puts $before_line
 puts $after_line
