@@ -60,15 +60,16 @@ global_route -allow_congestion
 elapsed global_route
 
 # Repair
-# Slew first, then setup and hold with small margins, all on the extracted
-# parasitics. Nets that the resizer changes fall back to estimates until
-# they are routed again.
+# Slew first, then setup and hold, on the extracted parasitics. Nets that the
+# resizer changes fall back to estimates until they are routed again. With a
+# 3 ps setup margin a trial reached +4.3 ps on the estimates and -5.6 ps once
+# routed, so setup is repaired to 15 ps.
 global_route -start_incremental
 repair_design -slew_margin 10
 elapsed repair_design
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin 15
 elapsed repair_setup
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 5
 elapsed repair_hold
 
 # Legalization
