@@ -362,9 +362,38 @@ def case_partners():
     else:
         raise SystemExit("gen_cases: no partners seed found")
 
+    # Co-phasings 2 and 3 of subband 1 differ by 128 in P(n), near the bottom of the select unit's adder.
+    rng = random.Random(2101)
+    paths = random_paths(rng, layout, 1, first_beam=(1, 0))
+    strong = [Vector(prb, ant, quantise(channel(rng, layout, paths, prb, fading=0.0), 500))
+              for prb, ant in ((0, 0), (1, 1))]
+    stimulus.comment("second occasion: beam (1, 0), subband 1 with C(0) = (-2119260, 2119324), i2 = 3 by 128")
+    stimulus.occasion(strong + [near_tie_vector(8)])
+
     def check(reports):
         require([alone_partner(reports[0].result.subbands[s]) for s in range(3)] == [1, 2, 3], "partners")
+        near_tie = reports[1].result
+        powers = model.rank1_powers(subband_forms_of(near_tie, near_tie_vector(8)))
+        require(near_tie.beam == (1, 0) and near_tie.subbands[1].rank1_i2 == 3, "partners near tie co-phasing")
+        require(powers[3] - powers[2] == 128, "partners near tie margin")
     return stimulus, check
+
+
+def near_tie_vector(prb):
+    """Ports 4 and 8 against port 16 alone, so R12 holds conj(h4) and conj(h8) and Cr + Ci of beam (1, 0) is 64."""
+    samples = [(0, 0)] * (2 * model.HALF_PORTS)
+    samples[4] = (155, 193)
+    samples[8] = (-400, -119)
+    samples[model.HALF_PORTS] = (32, 0)
+    return Vector(prb, 0, [(0, samples[8 * group:8 * group + 8]) for group in range(4)])
+
+
+def subband_forms_of(result, vector):
+    """Forms of a set written by this one vector alone, at the partners of the chosen beam."""
+    covariance = model.CovarianceSet()
+    model.run_pass(covariance, *model.align_vector(vector.beats))
+    layout = model.Layout(0)
+    return model.subband_forms(covariance.entries, [layout.phases(beam) for beam in layout.partners(result.beam)])
 
 
 def case_gap():
