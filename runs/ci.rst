@@ -1,0 +1,52 @@
+CI within 20 minutes
+====================
+
+``make test`` took 40 to 57 minutes, most of it in timing-driven global
+placement, which alone took 2,131 s on 4 threads. CI now stops the flow after
+an untimed global placement and scan stitching (``PLACE_STOP=global``, in
+build/ci/flow so that its database is never taken for the full flow's), and
+runs the function checks beside it. The placement and the function checks
+take 4 threads each, then the plan check and the early run run together on
+at most 7.
+
+The measured run is ``sh .ci/run`` on a clean clone of commit 298be50 with an
+empty HOME, while the release run's clock tree stage (4 threads) shared the
+machine::
+
+   start 2026-12-21 06:47:57
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  coverage     3 of 3 items passed, 59 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  mutants      2 of 2 items passed, 518 s
+   PASS  placement    2 of 2 items passed, 26 s
+   constraints: 0 unmatched names, 0 unconstrained endpoints, 0 unclocked registers
+   plan check passed
+   PASS  exceptions   3 of 3 items passed, 293 s
+   PASS  constrained  19 of 19 items passed, 294 s
+   PASS  sdc          21 of 21 items passed, 295 s
+   ci exit 0 after 1018 s
+
+An earlier run of the same split, before the function checks and the flow
+ran side by side, gave these parts (seconds, on a machine under a load of 13
+to 16):
+
+=========================================  =======
+part                                       seconds
+=========================================  =======
+synthesis                                  338
+floorplan                                  135
+scan insertion                             22
+global placement and stitching, untimed    239
+function checks (mutants about 443)        539
+constraint and plan checks                 55
+early sign-off run, 6 jobs                 264
+=========================================  =======
+
+The lock check is not applicable in a clone, which has no locked copy beside
+it. The plan check accepts up to 1% of the cell area under the macros when
+``PLACE_STOP=global``, since the placement is not legalized there (0.03% was
+measured); it was seen to fail with 2,000 cells moved onto the macros
+(1.83%). The routing-layer check reads the grid and pins there, since no
+global route exists yet. CI's placement is not timing driven, so it differs
+from the full flow's, whose timing-driven placement also keeps the placer's
+own buffering.

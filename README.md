@@ -80,11 +80,12 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: reference model tests, testbench, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with the constraint and plan checks, and the early sign-off run |
+| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (17 minutes, runs/ci.rst) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
 | `make route` | clock tree and routing after placement (not part of `make test`) |
+| `make eco` | post-route repair on extracted parasitics, rerouting only the nets it touches (`flow/eco.tcl`) |
 | `make finish` | fill, final database, DEF, netlist, abstract LEF and GDS (`flow/stream.py`) |
 | `make views` | SPEF and Liberty of the finished block, one corner per session |
 | `make -k signoff` | the finished block and its views, `make final-checks`, then the whole `signoff run` |
