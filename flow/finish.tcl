@@ -23,6 +23,20 @@ foreach inst [$block getInsts] {
 }
 puts "filler cells: $fill_count"
 
+# Net names
+# Verilog gives instances and nets one namespace, and the clock tree and
+# scan enable scripts named some nets after their buffers, which stopped the
+# final netlist's simulation. Such nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # Views
 write_db $::env(OUT)
 write_def $base.def
