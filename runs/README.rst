@@ -12,7 +12,7 @@ corner. DRC is the detailed router's count, and for the last two rows also
 the sign-off deck, which found nothing outside the kit's stock classes.
 Areas are standard cells without taps, and utilization counts them with the
 macros over the core (33,730 um2 for the four-lane netlist, 32,205 um2 for the
-three-lane one). ``route.png`` is the routed block of signoff_pass, from
+three-lane one). ``route.png`` is the routed block of the newest run with a picture, from
 ``make route-image`` reduced with ``convert -resize 900x -colors 128``, and
 ``place.png`` the placed block of place_3lanes, from ``make image``.
 
@@ -32,4 +32,12 @@ cts_trial         93,006 cells, abc 600   route    -29.1      -0.42     -19.8   
 route_repair      93,006 cells, abc 600   grt      -8.4       -0.06     0.0       0             not run  not read  not read
 first_signoff     93,006 cells, abc 600   GDS      -0.45      -0.0005   -10.5     0             0        13,450    59.9%
 signoff_pass      93,239 cells, frozen    GDS      -6.2       -0.020    +1.7      0             0        13,399    59.7%
+closure_a         93,239 cells, frozen    ECO      -5.6       -0.006    0.0       0             0        not read  not read
+release_a         93,239 cells, frozen    route    -13.9      -0.024    0.0       0             0        not read  not read
+release_a         93,239 cells, frozen    GDS      -4.4       -0.014    +4.4      0             0        13,296    59.4%
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
+
+The closure_a row is the ECO trial on signoff_pass's routed database, and
+its hold is the flow's own at FF. The release_a rows are the clean run's
+routed block (the route stage's extraction) and its sign-off run after the
+ECO stage. ``route.png`` now shows release_a's block after the ECO.

@@ -15,62 +15,64 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures are from commit 823f3ea, the frozen RTL (5bb8023) built by `make finish` to GDS and
-judged by the whole sign-off run `signoff run signoff/winchcombe.toml` (record in
-[runs/signoff_pass.rst](runs/signoff_pass.rst), figures in runs/signoff.csv). The block is one
-flat level, so the sign-off command's flat timing is the block's own timing. The run ended
-SIGNOFF FAIL on two misses, setup by 6.2 ps and one net's slew, both listed in
-`signoff/pending`, so the block is not signed off.
+Figures are from the release run of revision A (runs/release_a.rst): `make -k signoff
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, whose stages match commit
+70b439c. The run ended SIGNOFF FAIL on four misses, a setup path by 4.4 ps, 18 slew pins on one
+scan enable leaf, 10 M2 shapes missing from the GDS and DRC markers in five rules, all listed in
+`signoff/pending`, so the block is not signed off. runs/signoff.csv holds the recorded figures.
 
 | target (statement of work) | measured | from |
 |---|---|---|
-| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup WNS -6.2 ps, TNS -20.3 ps (4 endpoints), extracted | `signoff run`, slack |
-| hold at every corner, uncertainty 8 ps | met: +1.7 ps at FF, +9.5 ps at TT, +13.5 ps at SS, both modes | `signoff run`, slack |
+| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup WNS -4.4 ps, TNS -13.6 ps (4 of 19,159 endpoints), extracted | `signoff run`, slack |
+| hold at every corner, uncertainty 8 ps | met: +4.4 ps at FF (shift mode), +5.0 ps at FF (func), +5.6 ps at TT, +6.8 ps at SS | `signoff run`, slack |
 | scan shift at 10 ns | setup and hold met at every corner | `signoff run`, slack (mode shift) |
-| Liberty slew, capacitance and fanout limits | 47 pins over the slew limit at SS (53 at FF), all on one net | `signoff run`, electrical |
+| Liberty slew, capacitance and fanout limits | 18 SE pins over the slew limit at SS (worst 334.8 ps), all on one scan enable leaf | `signoff run`, electrical |
 | at most 134 cycles per vector (same subband) | 134 | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | testbench workload run, `FIGURE report_cycles` |
-| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised, 102,172 placed at 3 lanes (nearest count) | runs/synth_lanes.rst, `signoff run` |
-| SLVT at most 32% of cells | 16.5% of the final core cells | `make final-checks` |
-| 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die, 255.960 x 125.820 um core, 55.98% | `make final-checks` (plan check) |
-| no region over 65% cell density | 56.8% highest (gap band) | `make final-checks` (plan check) |
-| signal routing M1 to M7 | M2 to M7, no global-route overflow, no router or DRC violation beyond the kit's stock classes | `signoff run`, routing and drc |
-| static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD, 1.72% on VSS, with each SRAM at 5.84 mW from its Liberty | `signoff run`, power and ir |
+| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised at 3 lanes, 100,631 in the final core | runs/synth_lanes.rst, `make final-checks` |
+| SLVT at most 32% of cells | 16.4% of the final core cells | `make final-checks` |
+| 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die (33,873 um2), 255.960 x 125.820 um core, 55.98% | `make final-checks` (plan check) |
+| no region over 65% cell density | 56.6% highest (gap band) | `make final-checks` (plan check) |
+| signal routing M1 to M7 | M2 to M7, no global-route overflow, no router violation | route and ECO stages |
+| static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV) and 1.71% on VSS (12.0 mV), with each SRAM's power from its typical Liberty | `signoff run`, power and ir |
 | channel estimates west, report east, ring and scan south (revision A) | pins placed so | `make final-checks` (plan check) |
 | I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | sign-off SDCs state revision A's and pass the port checks; the flow closes on revision B's | `signoff run`, sdc and clocks |
 | full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops; all 16 flushed on the final netlist | `make final-checks` |
-| function, equivalence, crossings | bench, gatesim (24 runs), coverage (99.6% lines, 97.9% branches), mutants (27 of 30, 18 of 20), rtl, equiv, crossings, LVS pass | `signoff run` |
+| function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv and crossings pass; LVS fails on the 10 shapes missing from the GDS | `signoff run` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review and integration documents; the bit-exact reference
 model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3, frozen at commit
-5bb8023 (doc/spec.rst gives the outline that the frozen netlist yields); the testbench, whose
-twelve runs pass; constraints for both modes; every stage from synthesis to GDS and the hand-off
-views; and every sign-off check but two.
+5bb8023; the testbench, whose twelve runs pass; constraints for both modes; every stage from
+synthesis to GDS with the post-route ECO stage and the hand-off views; CI in 17 minutes; and
+every sign-off check but four.
 
 Open:
 
-- Setup misses by 6.2 ps at SS on four paths from `u_banks.acc_rd_data` into `u_engine.wide_acc`.
-  The capturing flops sit behind the wide-accumulator clock gate, whose branch came out 89 ps
-  early once routed (runs/signoff_pass.rst).
-- 47 to 53 pins break the 320 ps slew limit, all loads of the fanout-86 net of
-  `u_engine.w_shift[5][2]`. Timing repair at global route left the net unsplit, and no repair
-  ran after it.
-- No ECO on the routed database has been written or run yet, and revision B has not started.
+- Setup misses by 4.4 ps at SS on four paths from `u_engine.op_re[1][0]` into
+  `u_engine.slice_im[1]`. The ECO stage took the routed block from -13.9 ps to -4.4 ps, but nets
+  that it rerouted came out slower than its estimates (runs/release_a.rst). A second ECO round on
+  that database stopped in the resizer (RSZ-0074) and has no result.
+- 18 scan enable pins break the 320 ps slew limit at SS (334.8 ps), all under one leaf of the
+  scan enable tree, which drives up to 72 loads. The flow's own extraction read them under the
+  limit.
+- LVS and DRC find 10 M2 shapes of the database missing from the GDS, where the DEF ends a
+  wire 3 nm short inside a cell pin. DRC also finds 25,000 markers of five rules that stock
+  blocks never break (mostly V1.M2.EN.2), which the run before the ECO stage did not have.
+- Gated clock branches are held within 15 ps of the free branch at the clock tree stage and came
+  out within 15.5 ps once routed (runs/closure_a.rst). The free branch's slowest leaf, which
+  set the earlier setup miss, is still as the tree builder made it.
+- Revision B, the hand-off views of both revisions and the release have not been built.
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
-  The locked limits plan 100,000 cells, so the size check allows 150,000.
-- DRC is judged on 76 of the die's 378 windows, as the command samples them, and the SRAM is a
-  black box to DRC and LVS, since the kit has no layout for it. Its power rests on a
-  typical-only model.
-- Mutants that survive: a bank read enable without reset and an engine read valid without
-  reset (the next access overwrites both), an engine clock gate held open (power only), the
-  configuration copy taken again while the request is high (the snapshot does not change then),
-  and one bit of the select unit's low adder (below the reported metrics' precision in every
-  case run).
-- The chain-balance stop in `flow/stitch.tcl` has not been seen to fail (runs/own_checks.rst).
-- `make test` takes about 45 minutes, over the 20-minute aim, mostly the timing-driven placement.
-  `make -k signoff` takes about three hours on 8 to 12 threads, half of it in detailed routing.
+- DRC is judged on the windows that the command samples, and the SRAM is a black box to DRC and
+  LVS, since the kit has no layout for it. Its power rests on a typical-only model.
+- Mutants 6, 8, 93 and 102 survive the testbench. tests/formal/mutant_proofs.sh proves 93
+  equivalent at the ports and reduces 6 and 8 to proved lemmas with one step read from the RTL.
+  For 102 its last proof is undecided after 25 minutes, so the script fails
+  (tests/formal/README.rst).
+- `make -k signoff` takes about three and a half hours on 8 to 12 threads, most of it in the route
+  and ECO stages.
 
 ## Building and testing
 
@@ -93,6 +95,8 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 | `make feed-points` | regenerates `signoff/feed_points.toml`, the IR run's supply sources |
 | `make route-image` | picture of the routed block |
 | `make check` | holds the placed design to the floorplan and scan plan (`flow/check_plan.py`) |
+| `tests/formal/mutant_proofs.sh` | proofs that the surviving mutants change no port (SymbiYosys) |
+| `tests/stitch/chain_balance.sh` | runs the scan stitcher on a cut database and expects its chain-balance stop |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush` | shifts a sequence through all sixteen chains of the placed netlist (Verilator) |
 | `make vt-share` | SLVT share of the placed cells against 32% |
