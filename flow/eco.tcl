@@ -160,6 +160,11 @@ dict for {name net} $pins_before {
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 elapsed detailed_route
 
+# The database is written before extraction, which drops the router's patch
+# wires: written after it, the release run's block had 22,391 M2 minimum
+# area faults and 23,111 V1 enclosure markers.
+write_db $::env(OUT)
+
 # Timing after the ECO
 # The kit has one set of extraction rules, read into both corners.
 define_process_corner -ext_model_index 0 X
@@ -199,5 +204,3 @@ puts $file [scan_enable_report "Scan enable after the ECO, extracted"]
 close $file
 puts [exec head -n 3 $report_dir/eco_cells.rpt]
 elapsed total
-
-write_db $::env(OUT)
