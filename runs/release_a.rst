@@ -101,6 +101,10 @@ four-state run, and the plan check (55.98%, region density at most 56.6%,
    OPEN  electrical   11 of 13 items passed, 961 s
    OPEN  slack        41 of 42 items passed, 969 s
    FAIL  drc          2 of 8 items passed, 1647 s
+   FAIL  routing      4 of 20 items passed, 2554 s
+           fail rules/Min_Area/M2: 22391 in build/signoff/winchcombe/routing/violations.txt: ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   SIGNOFF FAIL winchcombe (not signed off): 22 passed; failed: routing, drc, lvs; open: slack, electrical; ...
 
 =================  ==========================================================================
 check              result
@@ -116,7 +120,9 @@ lvs                failed gds/wires: 10 M2 shapes of the database are missing fr
 drc                failed gds/wires (the same 10 shapes) and five rules that stock blocks
                    never break: V1.M2.EN.2 (23,111 markers), M3.S.6 (1,593), M2.S.6 (294),
                    V1.S.3 (13) and M4.S.2 (2), mostly around x 41 to 45 um, y 58 to 82 um
-ir, power          passed
+routing            failed: about 33,000 router rule faults, 22,391 of them M2 minimum
+                   area, 6,314 M3 and 1,660 M4 corner spacing
+ir, power          passed; 1.63% on VDD, 1.71% on VSS; 149.8 mW
 clocks, sdc        passed, and exceptions and constrained
 rtl, equiv         passed; 742 of 29,514 rtl compare points rest on random cycles
 gatesim, bench     passed, 24 of 24 gate-level runs
@@ -129,13 +135,19 @@ corners,
 parasitics
 =================  ==========================================================================
 
+The routing check names the cause of its own faults, and most likely of
+the drc markers too: the ECO stage wrote its database after
+``extract_parasitics``, which drops the router's patch wires (minimum-area
+and via-enclosure patches). The route stage writes its database before
+extracting, and the run before the ECO stage existed passed both checks.
+The ECO stage now writes its database right after detailed routing
+(701da87).
+
 At three of the missing shapes the GDS's top-level M2 wire stops at
 13.113 um, where the DEF ends it (``( 13110 * ) ( 13113 * 0 )``), inside the
 M2 pin of the SDFHx1 it reaches, so the metal is there but the database's
 longer wire end is not. The run before the ECO stage existed (signoff_pass)
-had neither these shapes nor the five rules, so the ECO is the first
-suspect: its detailed route writes every net back to the database, not only
-the rerouted ones.
+had neither these shapes nor the five rules.
 
 The slew pins are loads of one leaf of the scan enable tree, which drives up
 to 72 pins. The route and ECO stages' own extraction read no slew miss

@@ -17,9 +17,10 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 Figures are from the release run of revision A (runs/release_a.rst): `make -k signoff
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, whose stages match commit
-70b439c. The run ended SIGNOFF FAIL on four misses, a setup path by 4.4 ps, 18 slew pins on one
-scan enable leaf, 10 M2 shapes missing from the GDS and DRC markers in five rules, all listed in
-`signoff/pending`, so the block is not signed off. runs/signoff.csv holds the recorded figures.
+70b439c. The run ended SIGNOFF FAIL: a setup path misses by 4.4 ps, 18 slew pins on one scan
+enable leaf break the limit, 10 M2 shapes are missing from the GDS, and the router's and the
+DRC deck's rule checks fail, because the ECO stage wrote its database after extraction, which
+drops the router's patches. All are listed in `signoff/pending`, so the block is not signed off. runs/signoff.csv holds the recorded figures.
 
 | target (statement of work) | measured | from |
 |---|---|---|
@@ -46,7 +47,7 @@ Closed: the specification, interface, review and integration documents; the bit-
 model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3, frozen at commit
 5bb8023; the testbench, whose twelve runs pass; constraints for both modes; every stage from
 synthesis to GDS with the post-route ECO stage and the hand-off views; CI in 17 minutes; and
-every sign-off check but four.
+every sign-off check but five.
 
 Open:
 
@@ -58,8 +59,10 @@ Open:
   scan enable tree, which drives up to 72 loads. The flow's own extraction read them under the
   limit.
 - LVS and DRC find 10 M2 shapes of the database missing from the GDS, where the DEF ends a
-  wire 3 nm short inside a cell pin. DRC also finds 25,000 markers of five rules that stock
-  blocks never break (mostly V1.M2.EN.2), which the run before the ECO stage did not have.
+  wire 3 nm short inside a cell pin. The routing check finds about 33,000 rule faults (22,391
+  M2 minimum area) and DRC 25,000 markers of five rules that stock blocks never break (mostly
+  V1.M2.EN.2). The ECO stage wrote its database after extraction, which drops the router's
+  patches; it now writes it before (701da87), which the release run did not include.
 - Gated clock branches are held within 15 ps of the free branch at the clock tree stage and came
   out within 15.5 ps once routed (runs/closure_a.rst). The free branch's slowest leaf, which
   set the earlier setup miss, is still as the tree builder made it.
