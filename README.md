@@ -34,7 +34,7 @@ drops the router's patches. All are listed in `signoff/pending`, so the block is
 | SLVT at most 32% of cells | 16.4% of the final core cells | `make final-checks` |
 | 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die (33,873 um2), 255.960 x 125.820 um core, 55.98% | `make final-checks` (plan check) |
 | no region over 65% cell density | 56.6% highest (gap band) | `make final-checks` (plan check) |
-| signal routing M1 to M7 | M2 to M7, no global-route overflow, no router violation | route and ECO stages |
+| signal routing M1 to M7 | M2 to M7, no global-route overflow, no violation left by the router; the final database lost the router's patches, and sign-off's routing check finds about 33,000 faults | route and ECO stages, `signoff run`, routing |
 | static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV) and 1.71% on VSS (12.0 mV), with each SRAM's power from its typical Liberty | `signoff run`, power and ir |
 | channel estimates west, report east, ring and scan south (revision A) | pins placed so | `make final-checks` (plan check) |
 | I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | sign-off SDCs state revision A's and pass the port checks; the flow closes on revision B's | `signoff run`, sdc and clocks |
