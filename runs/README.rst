@@ -40,4 +40,5 @@ release_a         93,239 cells, frozen    GDS      -4.4       -0.014    +4.4    
 The closure_a row is the ECO trial on signoff_pass's routed database, and
 its hold is the flow's own at FF. The release_a rows are the clean run's
 routed block (the route stage's extraction) and its sign-off run after the
-ECO stage. ``route.png`` now shows release_a's block after the ECO.
+ECO stage, at 701da87; the run at 70b439c had the same timing, and about
+33,000 routing faults from the lost patches. ``route.png`` now shows release_a's block after the ECO.

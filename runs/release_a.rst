@@ -15,7 +15,12 @@ flush could not build the final netlist (below). The finish stage's fix,
 70b439c, was then pulled in, and the same command started again in the same
 folder. It rebuilt the finish stage, the views, the own checks and the
 sign-off run, and nothing before them, since every other stage's inputs were
-unchanged. The figures are therefore those of a clean build of 70b439c.
+unchanged. That sign-off run (the figures of a clean build of 70b439c)
+failed routing, drc and lvs because the ECO stage had written its database
+after extraction. With that fixed (701da87) the same command ran a third
+time in the same folder and rebuilt the ECO stage and everything after it.
+The README's figures come from this last run, whose stages are those of a
+clean build of 701da87.
 
 Stages
 ------
@@ -89,8 +94,8 @@ net after its buffer. Verilog gives nets and instances one namespace. The
 finish stage now renames the 150 such nets before it writes the database and
 netlists.
 
-Sign-off
---------
+Sign-off at 70b439c
+-------------------
 
 The own checks passed on the final database: all 16 chains flushed, SLVT
 16.4% (16,541 of 100,631 cells), no unknown control output in the
@@ -153,3 +158,39 @@ The slew pins are loads of one leaf of the scan enable tree, which drives up
 to 72 pins. The route and ECO stages' own extraction read no slew miss
 (their ``repair_design`` keeps a 10 to 25% margin), so sign-off's
 parasitics put that net about 5% higher.
+
+Sign-off at 701da87
+-------------------
+
+The ECO stage, now writing its database right after detailed routing, gave
+the same cells and the same timing (-4.4 ps, TNS -13.8 ps, hold met, slew 0),
+so it repeats exactly at 12 threads. The own checks passed again. In the
+sign-off run, routing passed (5 of 5 items), and lvs and drc failed only on
+their pending rows, under which nothing failed any more::
+
+   FAIL  lvs          7 of 8 items passed, 704 s
+           fail pending/gds/wires: nothing fails under the pending row winchcombe:lvs:gds/wires: remove the row
+   OPEN  electrical   11 of 13 items passed, 815 s
+   OPEN  slack        41 of 42 items passed, 825 s
+   PASS  routing      5 of 5 items passed, 1372 s
+   FAIL  drc          3 of 5 items passed, 1964 s
+           fail pending/gds/wires: nothing fails under the pending row winchcombe:drc:gds/wires: remove the row
+           fail pending/rule/*: nothing fails under the pending row winchcombe:drc:rule/*: remove the row
+           note: 30017 markers lie in 16 rules that stock blocks break too, and are not judged
+   SIGNOFF FAIL winchcombe (not signed off): 23 passed; failed: drc, lvs; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The missing M2 shapes and the five rules were therefore the lost patches
+too. Those pending rows are removed. No run has been made with the corrected
+file, so the verdict that it would give, SIGNOFF FAIL on the two open misses
+alone, is read from this run and not printed by one.
+
+=====================  ===============  ===============
+figure                 70b439c          701da87
+=====================  ===============  ===============
+setup WNS (TNS), ps    -4.4 (-13.6)     -4.4 (-13.6)
+hold WNS, ps           +4.4             +4.4
+slew pins over         18               18
+routing faults         about 33,000     none
+DRC, non-stock rules   5 rules          none
+GDS shapes missing     10               none
+=====================  ===============  ===============

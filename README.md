@@ -17,10 +17,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 Figures are from the release run of revision A (runs/release_a.rst): `make -k signoff
 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, whose stages match commit
-70b439c. The run ended SIGNOFF FAIL: a setup path misses by 4.4 ps, 18 slew pins on one scan
-enable leaf break the limit, 10 M2 shapes are missing from the GDS, and the router's and the
-DRC deck's rule checks fail, because the ECO stage wrote its database after extraction, which
-drops the router's patches. All are listed in `signoff/pending`, so the block is not signed off. runs/signoff.csv holds the recorded figures.
+701da87. Its sign-off run printed SIGNOFF FAIL with 23 checks passed. Two misses are open, a
+setup path by 4.4 ps and 18 slew pins on one scan enable leaf, and both are listed in
+`signoff/pending`, so the block is not signed off. drc and lvs failed only on pending rows of
+faults that this run no longer had; those rows are removed, and no run has been made since.
+runs/signoff.csv holds the recorded figures.
 
 | target (statement of work) | measured | from |
 |---|---|---|
@@ -34,12 +35,12 @@ drops the router's patches. All are listed in `signoff/pending`, so the block is
 | SLVT at most 32% of cells | 16.4% of the final core cells | `make final-checks` |
 | 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die (33,873 um2), 255.960 x 125.820 um core, 55.98% | `make final-checks` (plan check) |
 | no region over 65% cell density | 56.6% highest (gap band) | `make final-checks` (plan check) |
-| signal routing M1 to M7 | M2 to M7, no global-route overflow, no violation left by the router; the final database lost the router's patches, and sign-off's routing check finds about 33,000 faults | route and ECO stages, `signoff run`, routing |
+| signal routing M1 to M7 | M2 to M7, no global-route overflow, no router fault, no DRC marker outside the kit's stock classes | `signoff run`, routing and drc |
 | static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV) and 1.71% on VSS (12.0 mV), with each SRAM's power from its typical Liberty | `signoff run`, power and ir |
 | channel estimates west, report east, ring and scan south (revision A) | pins placed so | `make final-checks` (plan check) |
 | I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | sign-off SDCs state revision A's and pass the port checks; the flow closes on revision B's | `signoff run`, sdc and clocks |
 | full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops; all 16 flushed on the final netlist | `make final-checks` |
-| function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv and crossings pass; LVS fails on the 10 shapes missing from the GDS | `signoff run` |
+| function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv, crossings and the layout's wires in LVS pass | `signoff run` |
 
 ## What is closed and what is open
 
@@ -47,7 +48,7 @@ Closed: the specification, interface, review and integration documents; the bit-
 model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3, frozen at commit
 5bb8023; the testbench, whose twelve runs pass; constraints for both modes; every stage from
 synthesis to GDS with the post-route ECO stage and the hand-off views; CI in 17 minutes; and
-every sign-off check but five.
+every sign-off check but two.
 
 Open:
 
@@ -58,11 +59,8 @@ Open:
 - 18 scan enable pins break the 320 ps slew limit at SS (334.8 ps), all under one leaf of the
   scan enable tree, which drives up to 72 loads. The flow's own extraction read them under the
   limit.
-- LVS and DRC find 10 M2 shapes of the database missing from the GDS, where the DEF ends a
-  wire 3 nm short inside a cell pin. The routing check finds about 33,000 rule faults (22,391
-  M2 minimum area) and DRC 25,000 markers of five rules that stock blocks never break (mostly
-  V1.M2.EN.2). The ECO stage wrote its database after extraction, which drops the router's
-  patches; it now writes it before (701da87), which the release run did not include.
+- The whole sign-off run has not been repeated with the corrected pending file, so no run has
+  printed the two open misses alone.
 - Gated clock branches are held within 15 ps of the free branch at the clock tree stage and came
   out within 15.5 ps once routed (runs/closure_a.rst). The free branch's slowest leaf, which
   set the earlier setup miss, is still as the tree builder made it.
