@@ -63,25 +63,39 @@ elapsed global_route
 # Slew first, then setup and hold, on the extracted parasitics. Nets that the
 # resizer changes fall back to estimates until they are routed again. With a
 # 3 ps setup margin a trial reached +4.3 ps on the estimates and -5.6 ps once
-# routed, so setup is repaired to 15 ps.
+# routed, and the release run of 701da87 reached +15.2 ps with a 15 ps margin
+# and -4.4 ps once routed: its new worst path ran through a fanout-36 net that
+# the ECO had rerouted. The three threshold-voltage flavours of an ASAP7 cell
+# share one layout and the same pins, so a swap between them keeps every
+# wire and the extracted parasitics stay true. Setup is therefore repaired
+# first by threshold-voltage swaps alone, to 20 ps, and only what remains by
+# sizing and buffering, to 15 ps; the nets of a swapped cell keep their wires.
+# The swap pass skips the last-gasp phase, which sizes cells up.
 global_route -start_incremental
 repair_design -slew_margin 10
 elapsed repair_design
+repair_timing -setup -setup_margin 20 -sequence "vt_swap" -skip_last_gasp
+elapsed repair_setup_vt_swap
 repair_timing -setup -setup_margin 15
 elapsed repair_setup
 repair_timing -hold -hold_margin 5
 elapsed repair_hold
 
 # Legalization
-# Only new and resized cells may move: every other cell is locked around
-# detailed placement and placed again after it.
+# Only new and resized cells may move: every other cell, and every cell that
+# only changed its flavour (_L, _R, _SL: the same layout and pins), is locked
+# around detailed placement and placed again after it.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+  return $footprint
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
     continue
   }
-  if {[lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[footprint [lindex [dict get $placed_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -93,8 +107,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # Cells touched
+# A cell counted as swapped keeps its layout, place and pins, and its nets
+# keep their wires.
 set added {}
 set resized {}
+set swapped {}
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -103,7 +120,11 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $placed_before $name] master location orient
-  if {$master ne [[$inst getMaster] getName]} {
+  set new_master [[$inst getMaster] getName]
+  if {$master ne $new_master && [footprint $master] eq [footprint $new_master] && \
+      $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+    lappend swapped $name
+  } elseif {$master ne $new_master} {
     lappend resized $name
   } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
     lappend moved $name
@@ -186,9 +207,9 @@ report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/eco_skew.rpt
 set file [open $report_dir/eco_cells.rpt w]
 puts $file $before_line
 puts $file $after_line
-puts $file [format "cells added %d, resized %d, moved %d, removed %d, nets rerouted %d" \
-  [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $touched_nets]]
-foreach {kind names} [list added $added resized $resized moved $moved removed $removed] {
+puts $file [format "cells added %d, resized %d, swapped %d, moved %d, removed %d, nets rerouted %d" \
+  [llength $added] [llength $resized] [llength $swapped] [llength $moved] [llength $removed] [dict size $touched_nets]]
+foreach {kind names} [list added $added resized $resized swapped $swapped moved $moved removed $removed] {
   foreach name [lsort $names] {
     if {[$block findInst $name] ne "NULL"} {
       puts $file "$kind $name [[[$block findInst $name] getMaster] getName]"

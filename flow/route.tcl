@@ -46,7 +46,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup
+# In the release run of 701da87 this repair reached -8.2 ps on the global
+# route and the routed block read -13.9 ps, so detailed routing cost about
+# 6 ps; setup is repaired here to a 10 ps margin.
+repair_timing -setup -setup_margin 10
 elapsed repair_setup
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10

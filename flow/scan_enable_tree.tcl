@@ -2,8 +2,12 @@
 #
 # scan_en has a load on every scan flop. Left to the placer's repair it took
 # 330 buffers in chains up to 35 deep, so the loads are split by bisection
-# into leaf groups of at most 72 pins, each driven by a BUFx6f at its
+# into leaf groups of at most 48 pins, each driven by a BUFx6f at its
 # centroid, and the leaves into groups of at most 16 under a BUFx12.
+# With groups of up to 72 (128 leaves of 68 or 69 loads), one leaf reached
+# 334.8 ps of slew at SS in sign-off against the 320 ps limit, where the
+# flow's extraction read it under the limit; at most 48 gives 256 leaves of
+# 34 or 35 loads, about half the load and wire of each leaf.
 # Sourced after global placement and scan stitching.
 
 set scan_enable_net [[$block findBTerm scan_en] getNet]
@@ -92,7 +96,7 @@ foreach inst $old_buffers {
 # Leaf groups
 set leaves {}
 set index 0
-foreach group [bisect $loads 72] {
+foreach group [bisect $loads 48] {
   lassign [tree_buffer BUFx6f_ASAP7_75t_L scan_en_leaf_$index [centroid $group] $scan_enable_net] inst net
   foreach item $group {
     [lindex $item 0] connect $net
