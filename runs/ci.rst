@@ -26,6 +26,24 @@ machine::
    PASS  sdc          21 of 21 items passed, 295 s
    ci exit 0 after 1018 s
 
+The run was repeated at commit c444a1e (scan enable leaves of at most 48
+loads), again with ``env -i`` and an empty HOME on a clean clone, beside the
+release run's synthesis, floorplan and placement on 8 threads. It passed
+every check in 851 s::
+
+   start 2026-12-21 11:46:18
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  coverage     3 of 3 items passed, 54 s
+   PASS  bench        16 of 16 items passed, 71 s
+   PASS  mutants      2 of 2 items passed, 471 s
+   PASS  placement    2 of 2 items passed, 22 s
+   constraints: 0 unmatched names, 0 unconstrained endpoints, 0 unclocked registers
+   plan check passed
+   PASS  exceptions   3 of 3 items passed, 254 s
+   PASS  constrained  19 of 19 items passed, 255 s
+   PASS  sdc          21 of 21 items passed, 255 s
+   ci exit 0 after 851 s
+
 An earlier run of the same split, before the function checks and the flow
 ran side by side, gave these parts (seconds, on a machine under a load of 13
 to 16):

@@ -47,7 +47,7 @@ runs/signoff.csv holds the recorded figures.
 Closed: the specification, interface, review and integration documents; the bit-exact reference
 model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3, frozen at commit
 5bb8023; the testbench, whose twelve runs pass; constraints for both modes; every stage from
-synthesis to GDS with the post-route ECO stage and the hand-off views; CI in 17 minutes; and
+synthesis to GDS with the post-route ECO stage and the hand-off views; CI in 14 minutes; and
 every sign-off check but two.
 
 Open:
@@ -83,7 +83,7 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (17 minutes, runs/ci.rst) |
+| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (14 minutes at c444a1e, runs/ci.rst) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
