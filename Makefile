@@ -97,14 +97,7 @@ $(FLOW_DIR)/7_finish.odb: $(FLOW_DIR)/7_finish.hash
 
 $(FLOW_DIR)/7_finish.gds: $(FLOW_DIR)/7_finish.odb
 
-# Hand-off timing views, one corner a session
 VIEW_DIR := $(FLOW_DIR)/views
-views: $(FLOW_DIR)/7_finish.odb
-	mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
-	  CORNER=$$corner $(call run_stage,flow/views.tcl,$<,$(VIEW_DIR)/winchcombe_$$corner.odb,views_$$corner); \
-	done
-	cp $(FLOW_DIR)/7_finish.v $(FLOW_DIR)/7_finish.lef $(FLOW_DIR)/7_finish.gds $(VIEW_DIR)/
 
 # The hash rules run first, so that a stage sees its upstream output rebuilt.
 $(FLOW_DIR)/2_floorplan.hash: $(FLOW_DIR)/1_synth.v
@@ -222,10 +215,77 @@ final-checks: $(FLOW_DIR)/7_finish.odb
 # (make -k runs it even when one of ours fails)
 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_DIR)/7_finish.gds views final-checks
+signoff: signoff-a signoff-b
+
+signoff-a: $(FLOW_DIR)/7_finish.gds views final-checks
 	signoff run signoff/winchcombe.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-b: $(FLOW_DIR)/revb/revb.gds revb-views check-flops revb-budgets
+	signoff run signoff/winchcombe_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff build/scan build/scan_final build/xprop
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Revision B and hand-off views
+# ----------------------------------------------------------------------------
+
+# Revision B moves every ce_ pin to the north edge of revision A's finished
+# database, reroutes and repairs their nets, and refills, all in revb/.
+REVB_DIR := $(FLOW_DIR)/revb
+REVB_SPEF ?= $(FLOW_DIR)/6_eco.spef
+.PHONY: revb check-flops revb-budgets revb-views signoff-a signoff-b
+
+$(REVB_DIR):
+	mkdir -p $@
+
+$(eval $(call stage_hash,revb/revb,$(FLOW_DIR)/7_finish.odb $(REVB_SPEF) $(SETUP) eco/revb.tcl eco/merge_spef.py flow/timing_reports.tcl sdc/flow.sdc flow/stream.py,))
+$(FLOW_DIR)/revb/revb.hash: $(FLOW_DIR)/7_finish.odb | $(REVB_DIR)
+$(REVB_DIR)/revb.odb: $(FLOW_DIR)/revb/revb.hash
+	SPEF=$(REVB_SPEF) THREADS=$(ROUTE_THREADS) \
+	  $(call run_stage,eco/revb.tcl,$(FLOW_DIR)/7_finish.odb,$@,revb)
+	$(KLAYOUT_PYTHON) flow/stream.py $(REVB_DIR)/revb.def $(REVB_DIR)/revb.gds > $(LOG_DIR)/revb_stream.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(LOG_DIR)/revb_stream.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/revb_stream.log
+	@grep '^cells added' $(REVB_DIR)/reports/revb_cells.rpt
+
+$(REVB_DIR)/revb.gds: $(REVB_DIR)/revb.odb
+revb: $(REVB_DIR)/revb.gds
+
+# Every register of revision A keeps its master and place in revision B
+check-flops: $(REVB_DIR)/revb.odb
+	$(OPENROAD) -python -exit flow/check_flops.py $(FLOW_DIR)/7_finish.odb $< > $(LOG_DIR)/check_flops.log 2>&1 || \
+	  { tail -n 40 $(LOG_DIR)/check_flops.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/check_flops.log
+
+# Revision B's port budgets in its SDC, which the sign-off command holds to
+# revision A's locked ones
+revb-budgets:
+	BUDGET_DIR=build/budget tests/budget/revb_budgets.sh
+
+# Hand-off views of one revision: Liberty at SS, TT and FF, one session a
+# corner, one SPEF, a standalone SDC for each mode and the pin table.
+# Arguments: database, DEF, view folder, view name, functional SDC, shift SDC.
+define handoff_views
+mkdir -p $(3)
+rm -f $(3)/$(4).spef
+for corner in slow typical fast; do \
+  CORNER=$$corner SDC=$(5) SPEF=$(3)/$(4).spef \
+    $(call run_stage,flow/views.tcl,$(1),$(3)/$(4)_$$corner.odb,$(4)_views_$$corner); \
+done
+MODE=func SDC=$(5) SPEF=$(3)/$(4).spef \
+  $(call run_stage,flow/handoff_sdc.tcl,$(1),$(3)/$(4)_func.sdc,$(4)_sdc_func)
+MODE=shift SDC=$(6) SPEF=$(3)/$(4).spef \
+  $(call run_stage,flow/handoff_sdc.tcl,$(1),$(3)/$(4)_shift.sdc,$(4)_sdc_shift)
+$(PYTHON) flow/pin_table.py $(2) $(3)/$(4)_pins.csv
+endef
+
+views: $(FLOW_DIR)/7_finish.gds
+	$(call handoff_views,$(FLOW_DIR)/7_finish.odb,$(FLOW_DIR)/7_finish.def,$(VIEW_DIR),winchcombe,sdc/func.sdc,sdc/shift.sdc)
+	cp $(FLOW_DIR)/7_finish.v $(FLOW_DIR)/7_finish.lef $(FLOW_DIR)/7_finish.gds $(VIEW_DIR)/
+
+revb-views: $(REVB_DIR)/revb.gds
+	$(call handoff_views,$(REVB_DIR)/revb.odb,$(REVB_DIR)/revb.def,$(REVB_DIR)/views,winchcombe_revb,sdc/func_revb.sdc,sdc/shift.sdc)
+	cp $(REVB_DIR)/revb.v $(REVB_DIR)/revb.lef $(REVB_DIR)/revb.gds $(REVB_DIR)/views/

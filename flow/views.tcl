@@ -1,12 +1,12 @@
 # Timing views of the finished block, one corner a session
-# With both corners loaded, a fast view takes the slow corner's
+# With several corners loaded, a fast view takes the slow corner's
 # clock-to-output, so this script reads only the Liberty of env CORNER
-# (slow or fast) rather than the shared set-up.
+# (slow, typical or fast) rather than the shared set-up.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set base [file rootname $::env(OUT)]
 set lib_dir $platform_dir/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 
 # Kit views of the corner
 source $platform_dir/liberty_suppressions.tcl
@@ -22,14 +22,43 @@ read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 read_db $::env(IN)
 
 # Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $base.spef
-read_spef -corner $corner $base.spef
+# The kit has one set of extraction rules, so the corners can share one
+# SPEF: env SPEF names it, and the session that finds it missing writes it.
+# Without SPEF each session extracts its own.
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+} else {
+  set spef $base.spef
+  file delete $spef
+}
+if {![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef -corner $corner $spef
 
-# Constraints and model
+# Constraints without the board
+# write_timing_model counts the SDC's driving cell and output load into
+# every port arc, so the model is written from a copy of the functional SDC
+# without those two commands.
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "sdc/func.sdc"}]
+set sdc_file [open $sdc]
+set lines {}
+foreach line [split [read $sdc_file] \n] {
+  if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+    lappend lines $line
+  }
+}
+close $sdc_file
+set unloaded_sdc ${base}_unloaded.sdc
+set unloaded_file [open $unloaded_sdc w]
+puts $unloaded_file "# [file tail $sdc] without set_driving_cell and set_load, written by flow/views.tcl"
+puts $unloaded_file [join $lines \n]
+close $unloaded_file
+
+# Model
 set ::clock_tree_built 1
-read_sdc sdc/func.sdc
+read_sdc $unloaded_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -scene $corner -library_name winchcombe_$corner $base.lib
-write_sdc $base.sdc
+write_timing_model -scene $corner -library_name [file tail $base] $base.lib

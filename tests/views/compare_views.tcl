@@ -1,0 +1,84 @@
+# Port timing of a block's Liberty view against flat timing of its netlist
+# Env: CORNER (slow, typical or fast), KIND (model or flat), LIB (the view),
+# NETLIST and SPEF (the block), WRAPPER (a top with one instance u of the
+# block), OUT (slack table).
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $platform_dir/lib/NLDM
+
+source $platform_dir/liberty_suppressions.tcl
+define_corners $corner
+if {$::env(KIND) eq "model"} {
+  read_liberty -corner $corner $::env(LIB)
+} else {
+  foreach vt {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+  read_verilog $::env(NETLIST)
+}
+read_verilog $::env(WRAPPER)
+link_design top
+if {$::env(KIND) eq "flat"} {
+  read_spef -corner $corner -path u $::env(SPEF)
+}
+
+# Constraints
+# The same clocks, uncertainty and test controls on both. Port delays are 0
+# from the ideal edge at the clock port, so each slack is what the block
+# itself leaves of the period. The flat run takes the functional SDC's
+# derates, which the view has inside its arcs.
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_groups -asynchronous -group clk -group ring_clk
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+if {$::env(KIND) eq "flat"} {
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+}
+set core_ports [get_ports {ce_* rpt_*}]
+set ring_ports [get_ports {ring_in_valid ring_in_ready ring_in_data* ring_in_first ring_out_*}]
+foreach {clock ports} [list clk $core_ports ring_clk $ring_ports] {
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay 0 -clock $clock $port
+    } else {
+      set_output_delay 0 -clock $clock $port
+    }
+  }
+}
+
+# Slack table
+set ports {ce_valid ce_data[0] ce_data[159] ce_prb[8] ce_last ce_ready
+           rpt_ready rpt_valid rpt_data[0] rpt_data[63] rpt_last
+           ring_in_valid ring_in_data[0] ring_in_ready ring_out_ready ring_out_data[15] ring_out_valid}
+set file [open $::env(OUT) w]
+foreach name $ports {
+  set port [get_ports $name]
+  foreach min_max {max min} {
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay $min_max]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay $min_max]
+    }
+    if {[llength $paths] == 0} {
+      error "no $min_max path at $name"
+    }
+    puts $file [format "%s %s %s %.1f" $corner $name [dict get {max setup min hold} $min_max] \
+      [get_property [lindex $paths 0] slack]]
+  }
+}
+close $file
