@@ -95,7 +95,7 @@ $(FLOW_DIR)/7_finish.odb: $(FLOW_DIR)/7_finish.hash
 	  { rm -f $@; tail -n 20 $(LOG_DIR)/7_stream.log; exit 1; }
 	@tail -n 1 $(LOG_DIR)/7_stream.log
 
-$(FLOW_DIR)/7_finish.gds: $(FLOW_DIR)/7_finish.odb
+$(FLOW_DIR)/7_finish.gds $(FLOW_DIR)/7_finish.spef: $(FLOW_DIR)/7_finish.odb
 
 VIEW_DIR := $(FLOW_DIR)/views
 
@@ -235,14 +235,14 @@ FORCE:
 # Revision B moves every ce_ pin to the north edge of revision A's finished
 # database, reroutes and repairs their nets, and refills, all in revb/.
 REVB_DIR := $(FLOW_DIR)/revb
-REVB_SPEF ?= $(FLOW_DIR)/6_eco.spef
+REVB_SPEF ?= $(FLOW_DIR)/7_finish.spef
 .PHONY: revb check-flops revb-budgets revb-views signoff-a signoff-b
 
 $(REVB_DIR):
 	mkdir -p $@
 
 $(eval $(call stage_hash,revb/revb,$(FLOW_DIR)/7_finish.odb $(REVB_SPEF) $(SETUP) eco/revb.tcl eco/merge_spef.py flow/timing_reports.tcl sdc/flow.sdc flow/stream.py,))
-$(FLOW_DIR)/revb/revb.hash: $(FLOW_DIR)/7_finish.odb | $(REVB_DIR)
+$(FLOW_DIR)/revb/revb.hash: $(FLOW_DIR)/7_finish.odb $(REVB_SPEF) | $(REVB_DIR)
 $(REVB_DIR)/revb.odb: $(FLOW_DIR)/revb/revb.hash
 	SPEF=$(REVB_SPEF) THREADS=$(ROUTE_THREADS) \
 	  $(call run_stage,eco/revb.tcl,$(FLOW_DIR)/7_finish.odb,$@,revb)
@@ -266,11 +266,13 @@ revb-budgets:
 	BUDGET_DIR=build/budget tests/budget/revb_budgets.sh
 
 # Hand-off views of one revision: Liberty at SS, TT and FF, one session a
-# corner, one SPEF, a standalone SDC for each mode and the pin table.
-# Arguments: database, DEF, view folder, view name, functional SDC, shift SDC.
+# corner, the SPEF (one set of extraction rules serves every corner), a
+# standalone SDC for each mode and the pin table.
+# Arguments: database, DEF, view folder, view name, functional SDC, shift SDC,
+# SPEF.
 define handoff_views
 mkdir -p $(3)
-rm -f $(3)/$(4).spef
+cp $(7) $(3)/$(4).spef
 for corner in slow typical fast; do \
   CORNER=$$corner SDC=$(5) SPEF=$(3)/$(4).spef \
     $(call run_stage,flow/views.tcl,$(1),$(3)/$(4)_$$corner.odb,$(4)_views_$$corner); \
@@ -282,10 +284,10 @@ MODE=shift SDC=$(6) SPEF=$(3)/$(4).spef \
 $(PYTHON) flow/pin_table.py $(2) $(3)/$(4)_pins.csv
 endef
 
-views: $(FLOW_DIR)/7_finish.gds
-	$(call handoff_views,$(FLOW_DIR)/7_finish.odb,$(FLOW_DIR)/7_finish.def,$(VIEW_DIR),winchcombe,sdc/func.sdc,sdc/shift.sdc)
+views: $(FLOW_DIR)/7_finish.gds $(FLOW_DIR)/7_finish.spef
+	$(call handoff_views,$(FLOW_DIR)/7_finish.odb,$(FLOW_DIR)/7_finish.def,$(VIEW_DIR),winchcombe,sdc/func.sdc,sdc/shift.sdc,$(FLOW_DIR)/7_finish.spef)
 	cp $(FLOW_DIR)/7_finish.v $(FLOW_DIR)/7_finish.lef $(FLOW_DIR)/7_finish.gds $(VIEW_DIR)/
 
 revb-views: $(REVB_DIR)/revb.gds
-	$(call handoff_views,$(REVB_DIR)/revb.odb,$(REVB_DIR)/revb.def,$(REVB_DIR)/views,winchcombe_revb,sdc/func_revb.sdc,sdc/shift.sdc)
+	$(call handoff_views,$(REVB_DIR)/revb.odb,$(REVB_DIR)/revb.def,$(REVB_DIR)/views,winchcombe_revb,sdc/func_revb.sdc,sdc/shift.sdc,$(REVB_DIR)/revb.spef)
 	cp $(REVB_DIR)/revb.v $(REVB_DIR)/revb.lef $(REVB_DIR)/revb.gds $(REVB_DIR)/views/

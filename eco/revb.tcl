@@ -294,19 +294,6 @@ dict for {name entry} $placed_before {
   }
 }
 
-# Global route
-# Every edit comes before the only global route, which therefore sees the
-# final netlist and needs no incremental step. An incremental route open
-# beside the estimator stops the resizer (EST-0104).
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route -allow_congestion
-elapsed global_route
-
 # Rerouting
 # Every net on a touched cell or a moved pin, and every net whose pins
 # changed, loses its wires and is routed again.
@@ -377,13 +364,39 @@ foreach name [concat $added $resized $moved] {
     }
   }
 }
-puts "nets rerouted: [dict size $touched_nets], of them $neighbour_nets beside touched cells"
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched_nets [$net getName] $net
+    incr unwired
+  }
+}
+puts "nets rerouted: [dict size $touched_nets], of them $neighbour_nets beside touched cells and $unwired without wires before"
 
 dict for {name net} $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Global route
+# Every edit comes before the only global route, which therefore sees the
+# final netlist and needs no incremental step. An incremental route open
+# beside the estimator stops the resizer (EST-0104). On revision A's routed
+# block the global router left guides on only 84 nets, so the touched nets
+# lose their wires before it runs: a trial that destroyed them afterwards
+# stopped the detailed router with no guide at all (DRT-0626).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -allow_congestion
+elapsed global_route
 
 # Detailed route of the touched nets
 # In a new session the detailed router routes every net that has a guide,

@@ -70,12 +70,15 @@ elapsed global_route
 # wire and the extracted parasitics stay true. Setup is therefore repaired
 # first by threshold-voltage swaps alone, to 20 ps, and only what remains by
 # sizing and buffering, to 15 ps; the nets of a swapped cell keep their wires.
-# The swap pass skips the last-gasp phase, which sizes cells up.
+# The swap pass skips the last-gasp phase, which sizes cells up, and runs
+# before the incremental global route opens: that route rips up the wires of
+# every net whose cells change, and at c444a1e it left the 76 nets of 24
+# swapped cells unrouted.
+repair_timing -setup -setup_margin 20 -sequence "vt_swap" -skip_last_gasp
+elapsed repair_setup_vt_swap
 global_route -start_incremental
 repair_design -slew_margin 10
 elapsed repair_design
-repair_timing -setup -setup_margin 20 -sequence "vt_swap" -skip_last_gasp
-elapsed repair_setup_vt_swap
 repair_timing -setup -setup_margin 15
 elapsed repair_setup
 repair_timing -hold -hold_margin 5
@@ -165,6 +168,19 @@ dict for {name net} $touched_nets {
 }
 global_route -end_incremental
 elapsed incremental_global_route
+
+# Any other net that has lost its wires is routed again too.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched_nets [$net getName] $net
+    incr unwired
+  }
+}
+puts "nets without wires after the incremental route, routed again: $unwired"
 
 # Detailed route of the touched nets
 # In a new session the detailed router routes every net that has a guide,

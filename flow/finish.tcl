@@ -43,3 +43,11 @@ write_def $base.def
 write_verilog $base.v
 write_verilog -include_pwr_gnd $base.pg.v
 write_abstract_lef -bloat_occupied_layers $base.lef
+
+# Parasitics of the finished block
+# Extracted after the database is written, since extraction drops the
+# router's patch wires. The net names are the final ones, which revision B
+# and the hand-off views read.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $base.spef

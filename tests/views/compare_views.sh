@@ -17,7 +17,7 @@ netlist=$3
 table=$4
 work=$(dirname "$table")/compare_$name
 mkdir -p "$work"
-command -v openroad > /dev/null || fail "openroad not found"
+command -v sta > /dev/null || fail "sta not found"
 [ -f "$netlist" ] || fail "$netlist not found"
 [ -f "$view_dir/$name.spef" ] || fail "$view_dir/$name.spef not found"
 
@@ -47,7 +47,7 @@ for corner in slow typical fast; do
   for kind in model flat; do
     CORNER=$corner KIND=$kind LIB=$view_dir/${name}_$corner.lib NETLIST=$netlist SPEF=$view_dir/$name.spef \
       WRAPPER=$work/wrapper.v OUT=$work/$kind.$corner.txt \
-      timeout 1800 openroad -no_init -exit tests/views/compare_views.tcl > "$work/$kind.$corner.log" 2>&1 || \
+      timeout 1800 sta -no_init -no_splash -exit tests/views/compare_views.tcl > "$work/$kind.$corner.log" 2>&1 || \
       fail "$kind timing at $corner failed, see $work/$kind.$corner.log"
   done
   join -j1 <(awk '{print $1"/"$2"/"$3, $4}' "$work/model.$corner.txt" | sort) \

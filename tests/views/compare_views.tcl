@@ -7,7 +7,8 @@ set corner $::env(CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform_dir/lib/NLDM
 
-source $platform_dir/liberty_suppressions.tcl
+# The kit's Liberty warns on every output timing group (STA-1212).
+suppress_msg 1212
 define_corners $corner
 if {$::env(KIND) eq "model"} {
   read_liberty -corner $corner $::env(LIB)
