@@ -66,19 +66,20 @@ elapsed global_route
 # routed, and the release run of 701da87 reached +15.2 ps with a 15 ps margin
 # and -4.4 ps once routed: its new worst path ran through a fanout-36 net that
 # the ECO had rerouted. The three threshold-voltage flavours of an ASAP7 cell
-# share one layout and the same pins, so a swap between them keeps every
-# wire and the extracted parasitics stay true. Setup is therefore repaired
-# first by threshold-voltage swaps alone, to 20 ps, and only what remains by
-# sizing and buffering, to 15 ps; the nets of a swapped cell keep their wires.
-# The swap pass skips the last-gasp phase, which sizes cells up, and runs
-# before the incremental global route opens: that route rips up the wires of
-# every net whose cells change, and at c444a1e it left the 76 nets of 24
-# swapped cells unrouted.
-repair_timing -setup -setup_margin 20 -sequence "vt_swap" -skip_last_gasp
-elapsed repair_setup_vt_swap
+# share one layout and the same pins, so a swap between them keeps every pin
+# where it was. Setup is therefore repaired first by
+# threshold-voltage swaps alone, to 20 ps, and only what remains by sizing and
+# buffering, to 15 ps. The swap pass skips the last-gasp phase, which sizes
+# cells up. The incremental global route rips up the wires of every net whose
+# cells change, swaps included (76 nets at c444a1e), so those nets are routed
+# again below. Run before the incremental route opened, the swap pass stopped
+# the next repair_design with RSZ-0074 (no global route to one pin of an
+# untouched net).
 global_route -start_incremental
 repair_design -slew_margin 10
 elapsed repair_design
+repair_timing -setup -setup_margin 20 -sequence "vt_swap" -skip_last_gasp
+elapsed repair_setup_vt_swap
 repair_timing -setup -setup_margin 15
 elapsed repair_setup
 repair_timing -hold -hold_margin 5
@@ -110,8 +111,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Cells touched
-# A cell counted as swapped keeps its layout, place and pins, and its nets
-# keep their wires.
+# A cell counted as swapped keeps its layout, place and pins.
 set added {}
 set resized {}
 set swapped {}
@@ -169,7 +169,8 @@ dict for {name net} $touched_nets {
 global_route -end_incremental
 elapsed incremental_global_route
 
-# Any other net that has lost its wires is routed again too.
+# Nets that the incremental route ripped up, those of swapped cells among
+# them, are routed again too.
 set unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched_nets [$net getName]] || [$net getWire] ne "NULL"} {
