@@ -271,6 +271,7 @@ revb-budgets:
 # Arguments: database, DEF, view folder, view name, functional SDC, shift SDC,
 # SPEF.
 define handoff_views
+rm -rf $(3)
 mkdir -p $(3)
 cp $(7) $(3)/$(4).spef
 for corner in slow typical fast; do \

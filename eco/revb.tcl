@@ -319,10 +319,31 @@ foreach net [$block getNets] {
   }
 }
 # Neighbours
-# A trial on revision A's database stopped the detailed router with DRT-1231
-# (no access point) on u_ingress.align_shift_q[0][2]/SE, a pin of an
-# untouched net beside a new cell. The nets of every cell within one row
-# and one micron of a touched cell are therefore routed again too.
+# Two trials on revision A's database stopped the detailed router with
+# DRT-1231 (no access point) on u_ingress.align_shift_q[0][2]/SE, a pin of
+# an untouched net in the area that the moved nets reach. The other nets of
+# every cell on a touched net, and the nets of every cell within one row and
+# one micron of a touched cell, are therefore routed again too. Clock nets
+# stay as they are.
+set hop_nets 0
+foreach {name net} $touched_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net isSpecial] || [$other_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {![dict exists $touched_nets [$other_net getName]]} {
+        dict set touched_nets [$other_net getName] $other_net
+        incr hop_nets
+      }
+    }
+  }
+}
 set bins [dict create]
 set bin_size [expr {2 * $dbu}]
 foreach inst [$block getInsts] {
@@ -374,7 +395,7 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
-puts "nets rerouted: [dict size $touched_nets], of them $neighbour_nets beside touched cells and $unwired without wires before"
+puts "nets rerouted: [dict size $touched_nets], of them $hop_nets through cells on touched nets, $neighbour_nets beside touched cells and $unwired without wires before"
 
 dict for {name net} $touched_nets {
   if {[$net getWire] ne "NULL"} {

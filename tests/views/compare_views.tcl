@@ -31,9 +31,9 @@ if {$::env(KIND) eq "flat"} {
 
 # Constraints
 # The same clocks, uncertainty and test controls on both. Port delays are 0
-# from the ideal edge at the clock port, so each slack is what the block
-# itself leaves of the period. The flat run takes the functional SDC's
-# derates, which the view has inside its arcs.
+# from the edge at the clock port, so each slack is what the block itself
+# leaves of the period. The flat run takes the functional SDC's derates,
+# which the view has inside its arcs.
 create_clock -name clk -period 943 [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_groups -asynchronous -group clk -group ring_clk
@@ -41,8 +41,10 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# The view gives the clock tree's delay as a clock_tree_path arc on the
+# clock pin, which counts only for a propagated clock.
+set_propagated_clock [all_clocks]
 if {$::env(KIND) eq "flat"} {
-  set_propagated_clock [all_clocks]
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay
   set_timing_derate -early 0.95 -net_delay
