@@ -35,10 +35,17 @@ signoff_pass      93,239 cells, frozen    GDS      -6.2       -0.020    +1.7    
 closure_a         93,239 cells, frozen    ECO      -5.6       -0.006    0.0       0             0        not read  not read
 release_a         93,239 cells, frozen    route    -13.9      -0.024    0.0       0             0        not read  not read
 release_a         93,239 cells, frozen    GDS      -4.4       -0.014    +4.4      0             0        13,296    59.4%
+release_a2        93,239 cells, frozen    route    -2.9       -0.003    0.0       0             0        not read  not read
+release_a2        93,239 cells, frozen    ECO      +20.8      0.0       +5.4      0             0        not read  not read
+release_a2        93,239 cells, frozen    GDS      +20.5      0.0       +3.7      0             0        13,327    59.5%
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
 
 The closure_a row is the ECO trial on signoff_pass's routed database, and
 its hold is the flow's own at FF. The release_a rows are the clean run's
 routed block (the route stage's extraction) and its sign-off run after the
 ECO stage, at 701da87; the run at 70b439c had the same timing, and about
-33,000 routing faults from the lost patches. ``route.png`` now shows release_a's block after the ECO.
+33,000 routing faults from the lost patches. The release_a2 rows are the
+run of release_a2.rst: its routed block at c444a1e, the ECO at c444a1e
+(flow's extraction, with 76 nets left unrouted) and the sign-off run after
+the ECO at ff86ee0, which passed. ``route.png`` now shows release_a2's block
+after the ECO at ff86ee0.

@@ -15,56 +15,59 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Figures are from the release run of revision A (runs/release_a.rst): `make -k signoff
-SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, whose stages match commit
-701da87. Its sign-off run printed SIGNOFF FAIL with 23 checks passed. Two misses are open, a
-setup path by 4.4 ps and 18 slew pins on one scan enable leaf, and both are listed in
-`signoff/pending`, so the block is not signed off. drc and lvs failed only on pending rows of
-faults that this run no longer had; those rows are removed, and no run has been made since.
-runs/signoff.csv holds the recorded figures.
+Figures are from the release run of revision A (runs/release_a2.rst): `make -k signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of c444a1e with an empty build folder, resumed twice from
+the ECO stage after fixes to that stage, so that its stages match commit ff86ee0 and its sign-off run
+read the pending file of 349991f. Its sign-off run printed `SIGNOFF PASS winchcombe: 27 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults, record`, so revision A is signed off at its base budgets. runs/signoff.csv holds the
+recorded figures. Revision B has no sign-off run yet (runs/revb.rst).
 
 | target (statement of work) | measured | from |
 |---|---|---|
-| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup WNS -4.4 ps, TNS -13.6 ps (4 of 19,159 endpoints), extracted | `signoff run`, slack |
-| hold at every corner, uncertainty 8 ps | met: +4.4 ps at FF (shift mode), +5.0 ps at FF (func), +5.6 ps at TT, +6.8 ps at SS | `signoff run`, slack |
-| scan shift at 10 ns | setup and hold met at every corner | `signoff run`, slack (mode shift) |
-| Liberty slew, capacitance and fanout limits | 18 SE pins over the slew limit at SS (worst 334.8 ps), all on one scan enable leaf | `signoff run`, electrical |
+| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup met, WNS +20.5 ps (19,159 endpoints), extracted | `signoff run`, slack |
+| hold at every corner, uncertainty 8 ps | met: +3.7 ps at FF (shift mode, from `scan_in[14]`), +4.8 ps at FF (func), +8.7 ps at TT, +10.8 ps at SS | `signoff run`, slack |
+| scan shift at 10 ns | setup (+736 ps) and hold met at every corner | `signoff run`, slack (mode shift) |
+| Liberty slew, capacitance and fanout limits | met; worst slew 265.8 ps at SS against 320 ps | `signoff run`, electrical |
 | at most 134 cycles per vector (same subband) | 134 | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | testbench workload run, `FIGURE report_cycles` |
-| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised at 3 lanes, 100,631 in the final core | runs/synth_lanes.rst, `make final-checks` |
-| SLVT at most 32% of cells | 16.4% of the final core cells | `make final-checks` |
+| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised at 3 lanes, 100,984 in the final core | runs/synth_lanes.rst, `make final-checks` |
+| SLVT at most 32% of cells | 16.7% of the final core cells | `make final-checks` |
 | 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die (33,873 um2), 255.960 x 125.820 um core, 55.98% | `make final-checks` (plan check) |
-| no region over 65% cell density | 56.6% highest (gap band) | `make final-checks` (plan check) |
+| no region over 65% cell density | 56.7% highest (gap band) | `make final-checks` (plan check) |
 | signal routing M1 to M7 | M2 to M7, no global-route overflow, no router fault, no DRC marker outside the kit's stock classes | `signoff run`, routing and drc |
-| static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV) and 1.71% on VSS (12.0 mV), with each SRAM's power from its typical Liberty | `signoff run`, power and ir |
+| static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV) and 1.70% on VSS (11.9 mV), with each SRAM's power from its typical Liberty | `signoff run`, power and ir |
 | channel estimates west, report east, ring and scan south (revision A) | pins placed so | `make final-checks` (plan check) |
-| I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | sign-off SDCs state revision A's and pass the port checks; the flow closes on revision B's | `signoff run`, sdc and clocks |
+| I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | revision A's sign-off SDCs state its budgets and pass the port checks; the flow closes on revision B's | `signoff run`, sdc and clocks |
 | full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops; all 16 flushed on the final netlist | `make final-checks` |
-| function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv, crossings and the layout's wires in LVS pass | `signoff run` |
+| function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv, crossings and LVS pass | `signoff run` |
+| revision B: ce\_ pins north, budgets 490 and 453 ps, at most 1,500 cells touched | not built through routing; no sign-off run | runs/revb.rst |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, review and integration documents; the bit-exact reference
-model with its generated cases; the RTL of every unit at `ENGINE_LANES` = 3, frozen at commit
-5bb8023; the testbench, whose twelve runs pass; constraints for both modes; every stage from
-synthesis to GDS with the post-route ECO stage and the hand-off views; CI in 14 minutes; and
-every sign-off check but two.
+Closed: revision A, signed off by one `signoff run` at ff86ee0 (above); the specification,
+interface, review and integration documents; the bit-exact reference model with its generated
+cases; the RTL at `ENGINE_LANES` = 3, frozen at commit 5bb8023; the testbench, whose twelve runs
+pass; constraints for both modes; every stage from synthesis to GDS with the post-route ECO stage;
+revision A's hand-off views (Liberty at three corners, SPEF, standalone SDCs, pin table); and CI in
+14 minutes.
 
 Open:
 
-- Setup misses by 4.4 ps at SS on four paths from `u_engine.op_re[1][0]` into
-  `u_engine.slice_im[1]`. The ECO stage took the routed block from -13.9 ps to -4.4 ps, but nets
-  that it rerouted came out slower than its estimates (runs/release_a.rst). A second ECO round on
-  that database stopped in the resizer (RSZ-0074) and has no result.
-- 18 scan enable pins break the 320 ps slew limit at SS (334.8 ps), all under one leaf of the
-  scan enable tree, which drives up to 72 loads. The flow's own extraction read them under the
-  limit.
-- The whole sign-off run has not been repeated with the corrected pending file, so no run has
-  printed the two open misses alone.
-- Gated clock branches are held within 15 ps of the free branch at the clock tree stage and came
-  out within 15.5 ps once routed (runs/closure_a.rst). The free branch's slowest leaf, which
-  set the earlier setup miss, is still as the tree builder made it.
-- Revision B, the hand-off views of both revisions and the release have not been built.
+- Revision B is not built. `eco/revb.tcl` places the 181 `ce_` pins on the north edge and needs no
+  repair there, but on the final revision A database its detailed router stopped with DRT-1231 (no
+  access point for an untouched SE pin near the moved nets) in two trials (runs/revb.rst). Its views,
+  flop check and sign-off run have therefore not run, and `make -k signoff` fails in `signoff-b`.
+- The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
+  and does not apply revision B's tighter entries; `tests/budget/revb_budgets.sh` stands in
+  (`signoff/pending`, runs/revb.rst).
+- The release run reached its result by resuming from the ECO stage twice, after fixes to that
+  stage (runs/release_a2.rst). Every earlier stage is the clean clone's, but no single uninterrupted
+  `make signoff` of ff86ee0 or later has been run.
+- The Liberty views read 8 to 34 ps optimistic against flat timing on register paths, about the
+  5% derate, and 83 to 220 ps optimistic for hold on four handshake outputs, for a reason not found
+  (runs/views.rst).
+- The routed gated clock branches lay within +25.1 ps of the free branch, 0.1 ps over the 25 ps
+  that the route and ECO reports are held to (runs/release_a2.rst).
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
 - DRC is judged on the windows that the command samples, and the SRAM is a black box to DRC and
   LVS, since the kit has no layout for it. Its power rests on a typical-only model.
@@ -72,8 +75,8 @@ Open:
   equivalent at the ports and reduces 6 and 8 to proved lemmas with one step read from the RTL.
   For 102 its last proof is undecided after 25 minutes, so the script fails
   (tests/formal/README.rst).
-- `make -k signoff` takes about three and a half hours on 8 to 12 threads, most of it in the route
-  and ECO stages.
+- `make -k signoff` takes about five hours on 8 to 12 threads, most of it in the route and ECO
+  stages.
 
 ## Building and testing
 
@@ -90,8 +93,14 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 | `make route` | clock tree and routing after placement (not part of `make test`) |
 | `make eco` | post-route repair on extracted parasitics, rerouting only the nets it touches (`flow/eco.tcl`) |
 | `make finish` | fill, final database, DEF, netlist, abstract LEF and GDS (`flow/stream.py`) |
-| `make views` | SPEF and Liberty of the finished block, one corner per session |
-| `make -k signoff` | the finished block and its views, `make final-checks`, then the whole `signoff run` |
+| `make views` | revision A's hand-off views: Liberty at SS, TT and FF (one corner a session, no chip-side driver or load), SPEF, a standalone SDC per mode, pin table, GDS, LEF and netlist |
+| `make revb` | revision B: `eco/revb.tcl` on revision A's finished database (not yet through detailed routing, runs/revb.rst) |
+| `make revb-views` | the same views of revision B |
+| `make check-flops` | every register of revision B at revision A's place and master (`flow/check_flops.py`) |
+| `make revb-budgets` | revision B's SDC against its port budgets of 490 and 453 ps (`tests/budget/revb_budgets.sh`) |
+| `tests/flops/moved_flop.sh` | moves one register and resizes another in a copy, and expects the flop check to fail |
+| `tests/views/compare_views.sh` | port slacks from the Liberty views against flat timing of the netlist and SPEF |
+| `make -k signoff` | both revisions: revision A's finished block, views and `make final-checks`, then its `signoff run`; then revision B's database, views, flop and budget checks and its `signoff run` (`signoff-a`, `signoff-b`) |
 | `make final-checks` | own checks on the finished block: scan flush, SLVT share, four-state run, plan check |
 | `make feed-points` | regenerates `signoff/feed_points.toml`, the IR run's supply sources |
 | `make route-image` | picture of the routed block |
