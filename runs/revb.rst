@@ -3,10 +3,12 @@ Revision B: trials of the ECO script and the port budgets
 
 Revision B moves the 181 ``ce_`` pins from the west edge to the north edge
 above the west strip and takes the final budgets (490 ps on ``ce_``, 453 ps
-on ``rpt_``). ``eco/revb.tcl`` runs on revision A's finished database. These
-trials ran it on the finished database of the revision A run at c444a1e
-(release_a2.rst), outside make, from a clone of 9111606 with the script
-changes named below. No sign-off run of revision B has been made.
+on ``rpt_``). ``eco/revb.tcl`` runs on revision A's finished database. The
+trials ran it outside make, from clones of the repository with the script
+changes named below: first on the finished database of the revision A run at
+c444a1e, then on the signed-off one of ff86ee0 (release_a2.rst). The last
+trial, with the script of dcf923b, routed clean. No whole sign-off run of
+revision B has been made.
 
 Pins and port cells
 -------------------
@@ -46,11 +48,43 @@ Routing: three faults of the script
    The script destroyed the touched nets' wires after its global route, and
    on a routed block the global router writes guides only for nets without
    wires (84 of about 103,000 nets got one in a separate test). The wires
-   now go first. The next trial loaded 3,550 guides and its first pass
-   ended with 920 violations.
+   now go first. The next trial loaded 3,550 guides, and after 14
+   violations were left its router stopped again with DRT-1231 on the same
+   SE pin.
+#. Commit dcf923b also reroutes the other nets of every cell on a touched
+   net (182 more nets, clock nets excepted). On the signed-off revision A
+   database the router then loaded 5,220 guides, went from 1,346 violations
+   after the first pass to none after the seventh, and finished in 51
+   minutes on 4 threads.
+
+Result of the trial on the signed-off database
+----------------------------------------------
+
+The flow's own figures, with revision B's budgets in the flow SDC, on the
+route stage's extraction before and a new extraction after::
+
+   before: ce_ slow max slack 40.5 (rst_n to ce_ready) ps
+   before: ce_ fast min slack 15.8 (ce_data[3] to u_ingress.beat_data_q[3]/D) ps
+   after: slow setup wns 0.0 tns 0.0, fast hold wns 0.0 tns 0.0, slow hold wns 0.0 tns 0.0, fast setup wns 0.0 tns 0.0, slew 0 cap 0
+   after: ce_ slow max slack 20.3 (ce_valid to u_ingress.u_beat_gate.u_icg/ENA) ps
+   after: ce_ fast min slack 33.8 (ce_ant[1] to u_ingress.beat_ant_q[1]/D) ps
+   cells added 0, resized 0, moved 181 (port cells 181), removed 0, nets rerouted 544
+
+=========================  ==================  ==================
+figure                     revision A layout   revision B trial
+=========================  ==================  ==================
+ce\_ setup at SS, ps       +40.5               +20.3
+ce\_ hold at FF, ps        +15.8               +33.8
+block setup at SS, ps      +20.5 (sign-off)    +20.3
+block hold at FF, ps       +3.7 (sign-off)     +5.8
+cells touched              -                   181 moved
+=========================  ==================  ==================
+
+``flow/check_flops.py`` passed on it: ``check_flops PASS: 8819 registers,
+0 changed``.
 
 Port budgets: the sign-off command does not bind revision B's
-------------------------------------------------------------
+-------------------------------------------------------------
 
 ``signoff/winchcombe_revb.toml`` includes the locked limits, which hold
 revision A's budgets (377 and 358 ps), and adds revision B's entries. Early
@@ -82,7 +116,8 @@ signoff``) holds the SDC's ``ce_`` and ``rpt_`` maximum delays to 490 and
 Not done
 --------
 
-- The revision B trial on the corrected revision A database, its sign-off
-  run, the hand-off views of revision B, and the check of its flops against
-  revision A (``make check-flops``; ``tests/flops/moved_flop.sh`` has shown
-  it failing on a moved and a resized register of the CI placement).
+- Revision B has not been built by make, and no whole sign-off run of it has
+  been made. Its hand-off views and the comparison of its Liberty view with
+  flat timing have not run.
+- ``tests/flops/moved_flop.sh`` has shown the flop check failing on a moved
+  and a resized register of the CI placement.

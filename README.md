@@ -20,7 +20,7 @@ SIGNOFF_FLAGS=--record` in a fresh clone of c444a1e with an empty build folder, 
 the ECO stage after fixes to that stage, so that its stages match commit ff86ee0 and its sign-off run
 read the pending file of 349991f. Its sign-off run printed `SIGNOFF PASS winchcombe: 27 passed; not applicable: lock, frozen, antenna,
 rebuilt, levels, faults, record`, so revision A is signed off at its base budgets. runs/signoff.csv holds the
-recorded figures. Revision B has no sign-off run yet (runs/revb.rst).
+recorded figures. Revision B has no whole sign-off run yet (runs/revb.rst).
 
 | target (statement of work) | measured | from |
 |---|---|---|
@@ -40,7 +40,7 @@ recorded figures. Revision B has no sign-off run yet (runs/revb.rst).
 | I/O budgets, revision A (377, 358, 1,600 ps) and B (490, 453 ps) | revision A's sign-off SDCs state its budgets and pass the port checks; the flow closes on revision B's | `signoff run`, sdc and clocks |
 | full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops; all 16 flushed on the final netlist | `make final-checks` |
 | function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv, crossings and LVS pass | `signoff run` |
-| revision B: ce\_ pins north, budgets 490 and 453 ps, at most 1,500 cells touched | not built through routing; no sign-off run | runs/revb.rst |
+| revision B: ce\_ pins north, budgets 490 and 453 ps, at most 1,500 cells touched | trial by hand: 181 cells moved, none added or resized, routed clean, flow's setup +20.3 ps and hold +5.8 ps; no whole sign-off run | runs/revb.rst |
 
 ## What is closed and what is open
 
@@ -53,10 +53,11 @@ revision A's hand-off views (Liberty at three corners, SPEF, standalone SDCs, pi
 
 Open:
 
-- Revision B is not built. `eco/revb.tcl` places the 181 `ce_` pins on the north edge and needs no
-  repair there, but on the final revision A database its detailed router stopped with DRT-1231 (no
-  access point for an untouched SE pin near the moved nets) in two trials (runs/revb.rst). Its views,
-  flop check and sign-off run have therefore not run, and `make -k signoff` fails in `signoff-b`.
+- Revision B has no sign-off run. `eco/revb.tcl` has been run by hand on the signed-off revision A
+  database: it moved the 181 `ce_` pins to the north edge and their 181 port cells, added and resized
+  nothing, and routed clean, with `ce_` setup at +20.3 ps and block hold at +5.8 ps on the flow's
+  extraction, and the flop check passed (runs/revb.rst). `make signoff` has not yet built it, nor its
+  views, and earlier trials of the script stopped in detailed routing (DRT-0626, DRT-1231).
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
   and does not apply revision B's tighter entries; `tests/budget/revb_budgets.sh` stands in
   (`signoff/pending`, runs/revb.rst).
@@ -94,7 +95,7 @@ for its checks; only its SIGNOFF PASS counts as signed off. The ASAP7 views are 
 | `make eco` | post-route repair on extracted parasitics, rerouting only the nets it touches (`flow/eco.tcl`) |
 | `make finish` | fill, final database, DEF, netlist, abstract LEF and GDS (`flow/stream.py`) |
 | `make views` | revision A's hand-off views: Liberty at SS, TT and FF (one corner a session, no chip-side driver or load), SPEF, a standalone SDC per mode, pin table, GDS, LEF and netlist |
-| `make revb` | revision B: `eco/revb.tcl` on revision A's finished database (not yet through detailed routing, runs/revb.rst) |
+| `make revb` | revision B: `eco/revb.tcl` on revision A's finished database (run by hand so far, runs/revb.rst) |
 | `make revb-views` | the same views of revision B |
 | `make check-flops` | every register of revision B at revision A's place and master (`flow/check_flops.py`) |
 | `make revb-budgets` | revision B's SDC against its port budgets of 490 and 453 ps (`tests/budget/revb_budgets.sh`) |
