@@ -81,7 +81,26 @@ cells touched              -                   181 moved
 =========================  ==================  ==================
 
 ``flow/check_flops.py`` passed on it: ``check_flops PASS: 8819 registers,
-0 changed``.
+0 changed``. Its GDS streamed with no error.
+
+A partial sign-off run on this database, ``signoff run
+signoff/winchcombe_revb.toml --only frozen,goals,equiv,slack,electrical,parasitics,sdc``
+(revision B's SDC, against revision A's netlist and finished database),
+gave::
+
+   PASS  equiv        6 of 6 items passed, 213 s
+   PASS  frozen       7 of 7 items passed, 354 s
+           note: pins: frozen.except allows 181 changes
+           note: pin_order: frozen.except allows 181 changes
+   PASS  electrical   13 of 13 items passed, 666 s
+   PASS  parasitics   3 of 3 items passed, 672 s
+   PASS  slack        42 of 42 items passed, 674 s
+
+Its timing reports read setup +20.5 ps at SS and hold +5.8 ps at FF in
+functional mode, and +4.5 ps of hold at FF in shift mode. The sdc and goals
+checks had not finished when this record was written, and the other checks
+(drc, lvs, routing, power, ir, bench, gatesim, mutants and the rest) were
+not run.
 
 Port budgets: the sign-off command does not bind revision B's
 -------------------------------------------------------------
@@ -117,7 +136,8 @@ Not done
 --------
 
 - Revision B has not been built by make, and no whole sign-off run of it has
-  been made. Its hand-off views and the comparison of its Liberty view with
+  been made, so the looser-SDC run that the budget table above stands for was
+  an early run, not a whole one. Its hand-off views and the comparison of its Liberty view with
   flat timing have not run.
 - ``tests/flops/moved_flop.sh`` has shown the flop check failing on a moved
   and a resized register of the CI placement.

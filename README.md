@@ -56,8 +56,10 @@ Open:
 - Revision B has no sign-off run. `eco/revb.tcl` has been run by hand on the signed-off revision A
   database: it moved the 181 `ce_` pins to the north edge and their 181 port cells, added and resized
   nothing, and routed clean, with `ce_` setup at +20.3 ps and block hold at +5.8 ps on the flow's
-  extraction, and the flop check passed (runs/revb.rst). `make signoff` has not yet built it, nor its
-  views, and earlier trials of the script stopped in detailed routing (DRT-0626, DRT-1231).
+  extraction, and the flop check passed. A partial sign-off run on it passed equiv, frozen, slack
+  (setup +20.5 ps, hold +4.5 ps), electrical and parasitics (runs/revb.rst). `make signoff` has not
+  yet built it, nor its views, and earlier trials of the script stopped in detailed routing
+  (DRT-0626, DRT-1231).
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
   and does not apply revision B's tighter entries; `tests/budget/revb_budgets.sh` stands in
   (`signoff/pending`, runs/revb.rst).
