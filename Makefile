@@ -215,13 +215,14 @@ final-checks: $(FLOW_DIR)/7_finish.odb
 # (make -k runs it even when one of ours fails)
 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 SIGNOFF_FLAGS ?=
+# With make -j the two runs take turns (flock), since both may write the record.
 signoff: signoff-a signoff-b
 
-signoff-a: $(FLOW_DIR)/7_finish.gds views final-checks
-	signoff run signoff/winchcombe.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-a: $(FLOW_DIR)/7_finish.gds views final-checks | $(LOG_DIR)
+	flock $(LOG_DIR)/signoff.lock signoff run signoff/winchcombe.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-b: $(FLOW_DIR)/revb/revb.gds revb-views check-flops revb-budgets
-	signoff run signoff/winchcombe_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+signoff-b: $(FLOW_DIR)/revb/revb.gds revb-views check-flops revb-budgets | $(LOG_DIR)
+	flock $(LOG_DIR)/signoff.lock signoff run signoff/winchcombe_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(FLOW_DIR) $(BENCH_DIR) build/signoff build/scan build/scan_final build/xprop
