@@ -17,6 +17,7 @@ for tool in sby yosys yosys-abc yices-smt2 timeout python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 root=$PWD
 export TMPDIR=${TMPDIR:-/tmp}
 
@@ -35,7 +36,8 @@ PY
 }
 
 # prove NAME READER FILES...: every register starts at 0. READER slang takes hierarchical
-# references, verilog takes \$global_clock.
+# references, verilog takes \$global_clock. The engine is abc pdr with free clocks unless the call
+# sets engine, depth or multiclock.
 prove() {
   local name=$1 reader=$2
   shift 2
@@ -45,10 +47,13 @@ prove() {
   {
     echo "[options]"
     echo "mode prove"
-    echo "multiclock on"
+    echo "multiclock ${multiclock:-on}"
+    if [ -n "${depth:-}" ]; then
+      echo "depth $depth"
+    fi
     echo
     echo "[engines]"
-    echo "abc pdr"
+    echo "${engine:-abc pdr}"
     echo
     echo "[script]"
     if [ "$reader" = slang ]; then
@@ -57,6 +62,11 @@ prove() {
       echo "read -formal ${*##*/}"
     fi
     echo "prep -top $name"
+    # With one clock every register steps in every cycle, so a register behind a clock gate would
+    # be wrong. Its gate's latch stays in the logic only if such a register does.
+    if [ "${multiclock:-on}" = off ]; then
+      echo "select -assert-none t:\$dlatch"
+    fi
     # the RTL's own read-write assertion speaks of the whole block's schedule, not of these proofs
     echo "chformal -remove a:src=sram_2p_128x64.sv*"
     echo "memory_map"
@@ -87,7 +97,7 @@ icg=$root/tb/models/icg_model.v
 mutate rtl/cfg_sync.sv cfg_sync "$out/cfg_sync_mutant.sv" \
   "assign receive = req_core & !ack_q;" "assign receive = req_core;"
 prove cfg_sync_receive verilog $rtl/cfg_sync.sv $rtl/sync_2ff.sv $rtl/clock_gate.sv $icg \
-  $root/$out/cfg_sync_mutant.sv $formal/cfg_sync_receive.sv
+  $out/cfg_sync_mutant.sv $formal/cfg_sync_receive.sv
 
 # bank_array: row 0 bank 5 read enable without its reset
 mutate rtl/bank_array.sv bank_array "$out/bank_array_mutant.sv" \
@@ -119,7 +129,7 @@ mutate rtl/bank_array.sv bank_array "$out/bank_array_mutant.sv" \
           write_enable_q <= write_valid & (write_bank == 4'(bank));
         end"
 prove bank_array_read_enable slang $rtl/bank_array.sv $rtl/sram_2p_128x64.sv \
-  $formal/fakeregfile_128x64_box.sv $root/$out/bank_array_mutant.sv $formal/bank_array_read_enable.sv
+  $formal/fakeregfile_128x64_box.sv $out/bank_array_mutant.sv $formal/bank_array_read_enable.sv
 
 # qf_engine and accum_ctrl: when bank data is taken, and the lane gate
 prove engine_reads slang $rtl/qf_engine.sv $rtl/clock_gate.sv $icg $formal/engine_reads.sv
@@ -160,5 +170,6 @@ if [ -z "$only" ] || [ "$only" = core_start ]; then
   echo "formal: PASS core_start ($(grep -o 'Elapsed clock time.*' "$out/core_start.log" | tail -n 1))"
 fi
 
-# qf_engine: every wideband word written in a run before it is read
-prove engine_wideband slang $rtl/qf_engine.sv $rtl/clock_gate.sv $icg $formal/engine_wideband.sv
+# qf_engine: every wideband word written in a run before it is read, by induction over clk cycles
+engine="smtbmc yices" depth=8 multiclock=off \
+  prove engine_wideband slang $rtl/qf_engine.sv $rtl/clock_gate.sv $icg $formal/engine_wideband.sv

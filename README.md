@@ -76,8 +76,9 @@ Open:
   LVS, since the kit has no layout for it. Its power rests on a typical-only model.
 - Mutants 6, 8, 93 and 102 survive the testbench. tests/formal/mutant_proofs.sh proves 93
   equivalent at the ports and reduces 6 and 8 to proved lemmas with one step read from the RTL.
-  For 102 its last proof is undecided after 25 minutes, so the script fails
-  (tests/formal/README.rst).
+  For 102 it proves the wideband lemmas and checks their start condition at the top level in a
+  bounded run of 18 clk cycles (tests/formal/README.rst). The whole script passes in under three
+  minutes.
 - `make -k signoff` takes about five hours on 8 to 12 threads, most of it in the route and ECO
   stages.
 
