@@ -3,51 +3,77 @@ Liberty views against flat timing
 
 ``tests/views/compare_views.sh`` times 17 ports of the three streams twice
 at each corner, from the block's Liberty view in a one-cell top and flat from
-the netlist and SPEF, with the same clocks, uncertainty, test controls and
-zero port delays from the clock edge at the port. The flat run takes the
-functional SDC's derates. The views were those of the revision A database of
-c444a1e, written by ``flow/views.tcl`` at dcf923b, one corner a session and
-without the SDC's driver and load. That database differs from the final one
-only in the 76 nets that its ECO left unrouted (release_a2.rst), none of them
-on these ports' paths.
+the block's netlist and SPEF, with the same clocks, uncertainty, test
+controls and zero port delays from the clock edge at the port. The flat run
+takes the functional SDC's derates. The views are those of revision A's
+final database of ff86ee0 (release_a2.rst), written by ``flow/views.tcl``
+one corner a session and without the SDC's driver and load.
+
+Two faults of the comparison
+----------------------------
 
 The first comparison timed the view with an ideal clock and read it up to
 390 ps off. The view gives the clock tree's delay as a ``clock_tree_path``
 arc on the clock pin, which counts only for a propagated clock, so the
-script now propagates the clock on both sides.
+script propagates the clock on both sides.
+
+The flat side first put the block netlist under a one-cell top and read the
+SPEF with ``-path u``. That leaves the nets of the block's ports without
+parasitics: the ``clk`` port net showed 2.2 fF of pin load in place of the
+SPEF's 7.2 fF, and the mean clock arrival at SS came out 317.4 ps, against
+339.3 ps in an OpenROAD session on the block. The flat run now times the
+block itself as the top. The ring inputs, which had read 4 to 7 ps
+pessimistic for hold, then read 5 to 8 ps optimistic like the rest.
+
+Result
+------
 
 Slack from the view minus flat slack, in ps (a positive figure means the view
-is optimistic):
+is optimistic), from the run of the script after that change:
 
 ===============================================  ============  ============  ============
 ports, check                                     SS            TT            FF
 ===============================================  ============  ============  ============
-ce\_ inputs (4 of them), setup                   +25.7..+31.8  +20.4..+25.1  +17.3..+21.1
-ce\_ inputs, hold                                +16.4..+22.6  +10.4..+16.1  +7.0..+12.5
-rpt_ready, setup and hold                        +34.2, +14.8  +25.7, +10.2  +21.1, +7.4
-rpt_data and rpt_last outputs, setup             +16.1..+16.8  +10.7..+11.2  +7.8..+8.2
-rpt_data and rpt_last outputs, hold              +38.1..+41.1  +28.7..+30.6  +23.3..+24.6
-ring inputs (3), setup                           +19.7..+30.5  +17.2..+25.0  +15.3..+21.5
-ring inputs, hold                                -4.2..-3.9    -6.0..-5.8    -6.6..-6.5
-ring outputs (3), setup                          -2.0..+7.1    -4.6..+2.0    -5.7..-0.5
-ce_ready, rpt_valid, ring outputs, hold          +32.1..+220   +26.0..+171   +21.9..+143
+ce\_ inputs (4 of them), setup                   +19.8..+28.9  +14.6..+21.4  +11.6..+17.2
+ce\_ inputs, hold                                +23.4..+27.1  +17.3..+19.9  +13.8..+15.9
+rpt_ready, setup and hold                        +30.6, +19.1  +22.2, +14.5  +17.7, +11.5
+rpt_data and rpt_last outputs, setup             +20.6..+21.7  +15.2..+16.0  +12.2..+12.7
+rpt_data and rpt_last outputs, hold              +34.2..+37.1  +24.9..+26.6  +19.6..+20.8
+ring inputs (3), setup                           +9.1..+20.0   +6.8..+14.7   +5.3..+11.6
+ring inputs, hold                                +8.0..+8.2    +6.0..+6.1    +4.8..+5.0
+ring_out_data[15], setup and hold                +11.3, +20.6  +8.2, +14.8   +6.4, +11.3
+handshake outputs, setup                         +19.2..+33.4  +14.1..+25.4  +11.1..+20.7
+handshake outputs, hold                          +133..+216    +94..+167     +73..+139
 ===============================================  ============  ============  ============
 
-On most register paths the view is optimistic by about the 5% derate of
-the path, which ``write_timing_model`` seems to leave out of its arcs; this
-reading has not been checked further. The ring inputs read 4 to 7 ps
-pessimistic for hold. The handshake outputs ``ce_ready``, ``rpt_valid``,
-``ring_in_ready`` and ``ring_out_valid`` read hold 83 to 220 ps better from
-the view than flat, and the cause has not been found. The run's table was
-not kept; a few of its rows::
+A few rows of the table::
 
-   slow/ce_data[0]/setup              1070.9   1039.6   31.3
-   slow/ce_data[0]/hold               -206.3   -223.3   17.0
-   fast/ce_data[0]/hold               -152.0   -159.0    7.0
-   slow/rpt_data[0]/setup              501.1    485.0   16.1
-   slow/ce_ready/hold                  651.3    457.5  193.8
-   fast/ring_in_data[0]/hold           -32.8    -26.3   -6.5
+   slow/ce_data[0]/setup              1070.9   1046.3   24.6
+   slow/ce_data[0]/hold               -206.3   -231.5   25.2
+   fast/ce_data[0]/hold               -152.0   -167.0   15.0
+   slow/rpt_data[0]/setup              501.1    480.5   20.6
+   slow/ce_ready/hold                  651.3    463.6  187.7
+   fast/ring_in_data[0]/hold           -32.8    -37.8    5.0
 
-The chip should therefore close the block's boundary in flat timing, or
-apply the 5% derate to the view's arcs. Revision B's views have not been
-compared.
+The derate accounts for most of it, since ``write_timing_model`` leaves it
+out of the arcs. A flat run at SS without the derates matched the view to
+0.1 ps on every setup row and on the hold of every input. Hold at the
+outputs still read optimistic: 14.3 to 16.3 ps at ``rpt_data`` and
+``rpt_last``, 9.8 ps at ``ring_out_data[15]``, and 120 to 194 ps at the four
+handshake outputs, where the view's minimum clock-to-output arc is longer
+than the shortest path.
+
+The handshake outputs ``ce_ready``, ``rpt_valid``, ``ring_in_ready`` and
+``ring_out_valid`` are each the AND of their own register and a term from
+their domain's reset synchronizer, which reaches the gate through a
+high-fanout net. The view has one clock-to-output arc for each, and its
+minimum seems to follow the later reset path. At FF, in a flat run under the
+one-cell top (derated, without the port nets' parasitics), timing found
+the shortest path to ``ce_ready`` from ``u_ingress.ce_ready_q`` at 279.2 ps,
+while the view's arc gives 383.1 ps, close to the 412.3 ps of the path from
+``u_core_reset.sync_q``. For ``ring_in_ready`` the figures are 128.4 ps flat
+and 211.8 ps from the view.
+
+The chip should therefore apply the 5% derate to the view's arcs, and check
+hold at the four handshake outputs flat or against the hand-off SDC.
+Revision B's views are compared in revb.rst.

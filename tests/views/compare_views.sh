@@ -22,12 +22,13 @@ command -v sta > /dev/null || fail "sta not found"
 [ -f "$view_dir/$name.spef" ] || fail "$view_dir/$name.spef not found"
 
 # Top with one instance of the block, its ports taken from the netlist
-python3 - "$netlist" "$work/wrapper.v" <<'PY'
+python3 - "$netlist" "$work/wrapper.v" "$work/block.txt" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 module = re.search(r"module\s+(\w+)\s*\((.*?)\);(.*?)endmodule", text, re.S)
 if module is None:
     sys.exit("no module in " + sys.argv[1])
+open(sys.argv[3], "w").write(module.group(1) + "\n")
 body = module.group(3)
 declarations = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([\w\\\[\]]+)\s*;", body, re.M)
 if not declarations:
@@ -41,11 +42,12 @@ with open(sys.argv[2], "w") as out:
     out.write("  %s u (%s);\n" % (module.group(1), ", ".join(".%s(%s)" % (n, n) for n in names)))
     out.write("endmodule\n")
 PY
+block=$(cat "$work/block.txt")
 
 : > "$table.new"
 for corner in slow typical fast; do
   for kind in model flat; do
-    CORNER=$corner KIND=$kind LIB=$view_dir/${name}_$corner.lib NETLIST=$netlist SPEF=$view_dir/$name.spef \
+    CORNER=$corner KIND=$kind LIB=$view_dir/${name}_$corner.lib NETLIST=$netlist BLOCK=$block SPEF=$view_dir/$name.spef \
       WRAPPER=$work/wrapper.v OUT=$work/$kind.$corner.txt \
       timeout 1800 sta -no_init -no_splash -exit tests/views/compare_views.tcl > "$work/$kind.$corner.log" 2>&1 || \
       fail "$kind timing at $corner failed, see $work/$kind.$corner.log"

@@ -1,7 +1,7 @@
 # Port timing of a block's Liberty view against flat timing of its netlist
 # Env: CORNER (slow, typical or fast), KIND (model or flat), LIB (the view),
-# NETLIST and SPEF (the block), WRAPPER (a top with one instance u of the
-# block), OUT (slack table).
+# NETLIST, BLOCK and SPEF (the block), WRAPPER (a top with one instance u of
+# the block), OUT (slack table).
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
@@ -21,12 +21,17 @@ if {$::env(KIND) eq "model"} {
     }
   }
   read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-  read_verilog $::env(NETLIST)
 }
-read_verilog $::env(WRAPPER)
-link_design top
-if {$::env(KIND) eq "flat"} {
-  read_spef -corner $corner -path u $::env(SPEF)
+
+# The flat run times the block as the top, since a SPEF read under an
+# instance path leaves the nets of the block's ports unannotated.
+if {$::env(KIND) eq "model"} {
+  read_verilog $::env(WRAPPER)
+  link_design top
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(BLOCK)
+  read_spef -corner $corner $::env(SPEF)
 }
 
 # Constraints
