@@ -127,7 +127,23 @@ the same, with a narrower ``ce_data*`` entry       21 of 21 items passed
            fail input_delay/func: ce_ant[0], ce_ant[1], ce_data[0] and 177 more: [0, 0.37] ns as written at SS (min at most 0, max at least 0.377)
 
 So the check holds these ports to the locked revision A entry and revision
-B's tighter entry is not applied. This stands in signoff/pending as a
+B's tighter entry is not applied.
+
+The looser-SDC run was made again with sign-off 1.6d as a layout run on the
+routed trial database of revision B, with a copy of sdc/func_revb.sdc that
+has 480 ps on the ``ce_`` inputs::
+
+   signoff run signoff/winchcombe_revb.toml -j 2 -D flow=FLOW -D func_sdc=func_revb_480.sdc --only sdc --out OUT
+   PASS  sdc          21 of 21 items passed, 2138 s
+   SIGNOFF PARTIAL winchcombe_revb (not signed off): 1 passed; not run: ...
+
+Its audit shows the 480 ps as written (``set_input_delay 480.000000 -clock
+clocks:clk -max ... ports:ce_ant[0]``), so the command read the copy and
+still passed it. Revision B's entry of 490 ps is not the one that binds. The
+project's own check fails on the same copy::
+
+   set_input_delay -max on $ce_inputs: 480 ps, below the budget of 490 ps
+   revb_budgets FAIL: func_revb_480.sdc, 4 budgets, 1 misses This stands in signoff/pending as a
 ``tool:`` row, and ``tests/budget/revb_budgets.sh`` (run by ``make
 signoff``) holds the SDC's ``ce_`` and ``rpt_`` maximum delays to 490 and
 453 ps instead. It was seen to fail on the 460 ps copy and on sdc/func.sdc.
