@@ -44,6 +44,20 @@ every check in 851 s::
    PASS  sdc          21 of 21 items passed, 255 s
    ci exit 0 after 851 s
 
+It was run once more at commit 47e3404, the same way, beside the release
+run's route stage, then repairing at global route, and passed every
+check in 813 s::
+
+   PASS  design       14 of 14 items passed, 10 s
+   PASS  bench        16 of 16 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 96 s
+   PASS  mutants      2 of 2 items passed, 452 s
+   PASS  placement    2 of 2 items passed, 21 s
+   PASS  exceptions   3 of 3 items passed, 247 s
+   PASS  constrained  19 of 19 items passed, 248 s
+   PASS  sdc          21 of 21 items passed, 248 s
+   ci exit 0 after 813 s
+
 An earlier run of the same split, before the function checks and the flow
 ran side by side, gave these parts (seconds, on a machine under a load of 13
 to 16):
