@@ -38,6 +38,8 @@ release_a         93,239 cells, frozen    GDS      -4.4       -0.014    +4.4    
 release_a2        93,239 cells, frozen    route    -2.9       -0.003    0.0       0             0        not read  not read
 release_a2        93,239 cells, frozen    ECO      +20.8      0.0       +5.4      0             0        not read  not read
 release_a2        93,239 cells, frozen    GDS      +20.5      0.0       +3.7      0             0        13,327    59.5%
+release_1         93,239 cells, frozen    route    -1.2       -0.001    0.0       0             0        not read  not read
+release_1         93,239 cells, frozen    GDS      +18.9      0.0       +3.7      0             0        13,327    59.5%
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
 
 The closure_a row is the ECO trial on signoff_pass's routed database, and
@@ -49,3 +51,7 @@ run of release_a2.rst: its routed block at c444a1e, the ECO at c444a1e
 (flow's extraction, with 76 nets left unrouted) and the sign-off run after
 the ECO at ff86ee0, which passed. ``route.png`` now shows release_a2's block
 after the ECO at ff86ee0.
+
+The release_1 rows are the clean run of release_1.rst at c3ecd19, which
+built and signed off both revisions: revision A's routed block (the route
+stage's extraction) and its sign-off run. ``route.png`` shows its block.

@@ -5,9 +5,11 @@ Liberty views against flat timing
 at each corner, from the block's Liberty view in a one-cell top and flat from
 the block's netlist and SPEF, with the same clocks, uncertainty, test
 controls and zero port delays from the clock edge at the port. The flat run
-takes the functional SDC's derates. The views are those of revision A's
-final database of ff86ee0 (release_a2.rst), written by ``flow/views.tcl``
-one corner a session and without the SDC's driver and load.
+takes the functional SDC's derates. The views are revision A's from the
+release run (release_1.rst), written by ``make views`` with
+``flow/views.tcl`` one corner a session and without the SDC's driver and
+load. The faults below were found on the views of ff86ee0's database
+(release_a2.rst).
 
 Two faults of the comparison
 ----------------------------
@@ -29,34 +31,36 @@ Result
 ------
 
 Slack from the view minus flat slack, in ps (a positive figure means the view
-is optimistic), from the run of the script after that change:
+is optimistic), from the script at 4a43284 on the release run's views:
 
 ===============================================  ============  ============  ============
 ports, check                                     SS            TT            FF
 ===============================================  ============  ============  ============
-ce\_ inputs (4 of them), setup                   +19.8..+28.9  +14.6..+21.4  +11.6..+17.2
-ce\_ inputs, hold                                +23.4..+27.1  +17.3..+19.9  +13.8..+15.9
-rpt_ready, setup and hold                        +30.6, +19.1  +22.2, +14.5  +17.7, +11.5
-rpt_data and rpt_last outputs, setup             +20.6..+21.7  +15.2..+16.0  +12.2..+12.7
-rpt_data and rpt_last outputs, hold              +34.2..+37.1  +24.9..+26.6  +19.6..+20.8
-ring inputs (3), setup                           +9.1..+20.0   +6.8..+14.7   +5.3..+11.6
-ring inputs, hold                                +8.0..+8.2    +6.0..+6.1    +4.8..+5.0
-ring_out_data[15], setup and hold                +11.3, +20.6  +8.2, +14.8   +6.4, +11.3
-handshake outputs, setup                         +19.2..+33.4  +14.1..+25.4  +11.1..+20.7
-handshake outputs, hold                          +133..+216    +94..+167     +73..+139
+ce\_ inputs (4), setup                           +19.8..+28.9  +14.5..+21.4  +11.5..+17.2
+ce\_ inputs (4), hold                            +23.5..+27.1  +17.4..+20.1  +13.9..+16.0
+rpt_ready, setup                                 +30.7         +22.3         +17.7
+rpt_ready, hold                                  +19.1         +14.4         +11.6
+rpt_data, rpt_last, setup                        +20.6..+21.7  +15.3..+15.9  +12.1..+12.7
+rpt_data, rpt_last, hold                         +34.3..+37.0  +24.9..+26.5  +19.6..+20.8
+ring inputs (3), setup                           +9.1..+19.9   +6.6..+14.5   +5.3..+11.6
+ring inputs (3), hold                            +7.8..+8.3    +5.9..+6.2    +4.8..+5.0
+ring_out_data[15], setup                         +11.4         +8.3          +6.5
+ring_out_data[15], hold                          +20.6         +14.9         +11.4
+handshake outputs, setup                         +19.5..+33.4  +14.4..+25.3  +11.5..+20.6
+handshake outputs, hold                          +138..+214    +99..+166     +78..+138
 ===============================================  ============  ============  ============
 
 A few rows of the table::
 
-   slow/ce_data[0]/setup              1070.9   1046.3   24.6
-   slow/ce_data[0]/hold               -206.3   -231.5   25.2
-   fast/ce_data[0]/hold               -152.0   -167.0   15.0
-   slow/rpt_data[0]/setup              501.1    480.5   20.6
-   slow/ce_ready/hold                  651.3    463.6  187.7
-   fast/ring_in_data[0]/hold           -32.8    -37.8    5.0
+   slow/ce_data[0]/setup              1070.5   1045.8   24.7
+   slow/ce_data[0]/hold               -206.0   -231.3   25.3
+   fast/ce_data[0]/hold               -152.3   -167.3   15.0
+   slow/rpt_data[0]/setup              501.3    480.7   20.6
+   slow/ce_ready/hold                  649.0    462.2  186.8
+   fast/ring_in_data[0]/hold           -32.9    -37.8    4.9
 
 The derate accounts for most of it, since ``write_timing_model`` leaves it
-out of the arcs. A flat run at SS without the derates matched the view to
+out of the arcs. On ff86ee0's views, a flat run at SS without the derates matched the view to
 0.1 ps on every setup row and on the hold of every input. Hold at the
 outputs still read optimistic: 14.3 to 16.3 ps at ``rpt_data`` and
 ``rpt_last``, 9.8 ps at ``ring_out_data[15]``, and 120 to 194 ps at the four
