@@ -1,17 +1,117 @@
-Revision B: trials of the ECO script and the port budgets
-=========================================================
+Revision B: the ECO, its sign-off and the port budgets
+======================================================
 
 Revision B moves the 181 ``ce_`` pins from the west edge to the north edge
 above the west strip and takes the final budgets (490 ps on ``ce_``, 453 ps
-on ``rpt_``). ``eco/revb.tcl`` runs on revision A's finished database. The
-trials ran it outside make, from clones of the repository with the script
-changes named below: first on the finished database of the revision A run at
-c444a1e, then on the signed-off one of ff86ee0 (release_a2.rst). The last
-trial, with the script of dcf923b, routed clean. No whole sign-off run of
-revision B has been made.
+on ``rpt_``). ``eco/revb.tcl`` runs on revision A's finished database. In
+the release run (release_1.rst) make built it from that run's revision A
+database, then its views, the flop check and the budget check, and ran the
+sign-off command on it. The trials that shaped the script follow.
 
-Pins and port cells
--------------------
+Release run
+-----------
+
+The script placed the pins and moved each pin's port cell into the top row
+below it::
+
+   frozen: 9870 registers and clock cells, 1080 clock nets
+   ce_ pins: 181 at 0.096 um from x 2.172 to 19.452, port registers centred at x 6.928, west strip 2.160 to 27.324
+   port cells moved to their pins: 181
+   nets rerouted: 544, of them 182 through cells on touched nets, 0 beside touched cells and 0 without wires before
+   cells added 0, resized 0, moved 181 (port cells 181), removed 0, nets rerouted 544
+
+Repair at both corners found nothing to mend, so the ECO added and resized
+no cell. The detailed router loaded 5,259 guides and went from 1,309
+violations after its first pass to none after the seventh, in 25 minutes on
+12 threads. The whole script took 29 minutes.
+
+``ce_`` paths, by the flow's own timing with revision B's budgets in the
+flow SDC (revision A's routed parasitics before, the moved nets' estimates
+after the move, and a new extraction at the end):
+
+===========================  ============  ===========  ===========
+``ce_`` worst slack, ps      revision A    pins moved   rerouted
+===========================  ============  ===========  ===========
+setup at SS                  +40.5         +20.4        +23.7
+hold at FF                   +14.2         +34.8        +32.4
+hold at SS                   +49.6         +84.4        +73.3
+===========================  ============  ===========  ===========
+
+The worst setup path moved from ``rst_n`` to ``ce_ready`` onto ``ce_valid``
+to the ingress clock gate's enable (``u_ingress.u_beat_gate.u_icg/ENA``),
+whose wire now runs from the north edge.
+
+Sign-off of revision B
+~~~~~~~~~~~~~~~~~~~~~~
+
+The make run's ``signoff run signoff/winchcombe_revb.toml -j 8 --record``
+read revision B's database and GDS, its sign-off SDCs, and revision A's
+finished netlist for equivalence::
+
+   PASS  equiv        6 of 6 items passed, 301 s
+   PASS  electrical   13 of 13 items passed, 736 s
+   PASS  frozen       7 of 7 items passed, 743 s
+           note: pins: frozen.except allows 181 changes
+           note: pin_order: frozen.except allows 181 changes
+   PASS  slack        42 of 42 items passed, 744 s
+   PASS  lvs          7 of 7 items passed, 942 s
+   PASS  sdc          21 of 21 items passed, 1378 s
+   PASS  routing      5 of 5 items passed, 1553 s
+   PASS  ir           2 of 2 items passed, 1718 s
+   PASS  drc          3 of 3 items passed, 1941 s
+   PASS  rtl          7 of 7 items passed, 2462 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS winchcombe_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+=================================  =========================  =========================
+figure                             revision A (sign-off)      revision B (sign-off)
+=================================  =========================  =========================
+setup, func SS                     +18.9 ps                   +18.9 ps (the same path)
+``ce_ready`` output setup, SS      +163.0 ps (377 ps budget)  +72.5 ps (490 ps budget)
+hold, func FF                      +3.7 ps (``ce_data[3]``)   +5.4 ps (``u_select.det_best[11]/SI``)
+hold, shift FF                     +3.9 ps                    +4.3 ps
+worst slew, SS                     266.3 ps                   258.3 ps
+IR drop VDD, VSS                   1.63%, 1.70%               1.63%, 1.70%
+power                              149.95 mW                  149.95 mW
+wire length                        641,531 um                 645,869 um
+=================================  =========================  =========================
+
+The frozen check compared revision B with revision A's finished database
+and found no change in the ports, the clock tree, the logic, the outline,
+or the pins and pin order outside the 181 excepted ``ce_`` pins. The goal
+counts 181 cells touched (``eco_cells``: 0 added, 0 resized, 181 moved,
+0 removed) against at most 1,500. Equivalence proved all 103 outputs, all
+8,772 registers' next states, clocks and resets, and all 2,920 SRAM inputs
+equal to revision A's finished netlist. ``make check-flops`` passed before
+it (``check_flops PASS: 8819 registers, 0 changed``), and so did ``make
+revb-budgets``.
+
+Views
+-----
+
+``make revb-views`` wrote revision B's views the same way as revision A's.
+``tests/views/compare_views.sh`` on them gave the same picture as on
+revision A (views.rst): the view minus flat slack, in ps, was
+
+===============================================  ============  ============  ============
+ports, check                                     SS            TT            FF
+===============================================  ============  ============  ============
+ce\_ inputs (4), setup                           +21.0..+29.7  +15.3..+21.9  +12.2..+17.5
+ce\_ inputs (4), hold                            +24.5..+28.0  +18.0..+20.6  +14.3..+16.5
+rpt_ready, setup                                 +30.7         +22.3         +17.7
+rpt_ready, hold                                  +19.1         +14.4         +11.6
+rpt_data, rpt_last, setup                        +20.6..+21.7  +15.3..+15.9  +12.1..+12.7
+rpt_data, rpt_last, hold                         +34.3..+37.0  +24.9..+26.5  +19.6..+20.8
+ring inputs (3), setup                           +9.1..+19.9   +6.6..+14.5   +5.3..+11.6
+ring inputs (3), hold                            +7.8..+8.3    +5.9..+6.2    +4.8..+5.0
+ring_out_data[15], setup                         +11.4         +8.3          +6.5
+ring_out_data[15], hold                          +20.6         +14.9         +11.4
+handshake outputs, setup                         +19.5..+33.3  +14.4..+25.3  +11.5..+20.7
+handshake outputs, hold                          +138..+215    +99..+166     +78..+138
+===============================================  ============  ============  ============
+
+Trials: pins and port cells
+---------------------------
 
 The script finds the ``ce_`` ports by name and places them on M5 along the
 north edge in their west-edge order, two tracks (0.096 um) apart, centred
@@ -27,8 +127,8 @@ budgets in the flow SDC, the worst ``ce_`` setup slack at SS went from
 on placement estimates, and hold at FF from +16.0 to +36.7 ps. Repair found
 nothing to do, so the ECO touched only the 181 port cells.
 
-Routing: three faults of the script
------------------------------------
+Trials: faults of the script in routing
+---------------------------------------
 
 #. The first trial (before this pass) stopped the detailed router in its
    fourth pass with DRT-1231, no access point for
@@ -57,8 +157,8 @@ Routing: three faults of the script
    after the first pass to none after the seventh, and finished in 51
    minutes on 4 threads.
 
-Result of the trial on the signed-off database
-----------------------------------------------
+Trial on the signed-off database of ff86ee0
+-------------------------------------------
 
 The flow's own figures, with revision B's budgets in the flow SDC, on the
 route stage's extraction before and a new extraction after::
@@ -148,12 +248,12 @@ project's own check fails on the same copy::
 signoff``) holds the SDC's ``ce_`` and ``rpt_`` maximum delays to 490 and
 453 ps instead. It was seen to fail on the 460 ps copy and on sdc/func.sdc.
 
+
 Not done
 --------
 
-- Revision B has not been built by make, and no whole sign-off run of it has
-  been made, so the looser-SDC run that the budget table above stands for was
-  an early run, not a whole one. Its hand-off views and the comparison of its Liberty view with
-  flat timing have not run.
-- ``tests/flops/moved_flop.sh`` has shown the flop check failing on a moved
-  and a resized register of the CI placement.
+- The plan check (``flow/check_plan.py``) is written for revision A's pin
+  sides and was not run on revision B. The scan flush, SLVT share and
+  four-state run were not repeated on it either. Its netlist is proved
+  equivalent to revision A's, the frozen check found no logic change, and
+  no cell changed master.
