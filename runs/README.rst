@@ -40,6 +40,7 @@ release_a2        93,239 cells, frozen    ECO      +20.8      0.0       +5.4    
 release_a2        93,239 cells, frozen    GDS      +20.5      0.0       +3.7      0             0        13,327    59.5%
 release_1         93,239 cells, frozen    route    -1.2       -0.001    0.0       0             0        not read  not read
 release_1         93,239 cells, frozen    GDS      +18.9      0.0       +3.7      0             0        13,327    59.5%
+release_1 B       revision B ECO          GDS      +18.9      0.0       +4.3      0             0        13,327    59.5%
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
 
 The closure_a row is the ECO trial on signoff_pass's routed database, and
@@ -54,4 +55,6 @@ after the ECO at ff86ee0.
 
 The release_1 rows are the clean run of release_1.rst at c3ecd19, which
 built and signed off both revisions: revision A's routed block (the route
-stage's extraction) and its sign-off run. ``route.png`` shows its block.
+stage's extraction) and the sign-off runs of revision A and of revision B
+(release_1 B, whose hold is the shift mode's). ``route.png`` shows revision
+A's block and ``route_revb.png`` revision B's.

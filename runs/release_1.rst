@@ -81,6 +81,50 @@ input delay of 0 at the mean clock arrival leaves each bit the clock tree's
 spread below that mean plus the hold time. This matches the breakdown of
 the earlier runs in closure_a.rst.
 
+Revision B
+----------
+
+Once revision A's GDS was written, make ran ``eco/revb.tcl`` on it (29
+minutes), wrote revision B's views, and ran the flop check and the budget
+check, which passed::
+
+   cells added 0, resized 0, moved 181 (port cells 181), removed 0, nets rerouted 544
+   check_flops PASS: 8819 registers, 0 changed
+   revb_budgets PASS: sdc/func_revb.sdc, 4 budgets, 0 misses
+
+Its sign-off run followed revision A's and printed ``SIGNOFF PASS
+winchcombe_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels,
+faults, record``. revb.rst has its figures. The whole make run ended with
+exit status 0 after 4 hours 25 minutes (590% CPU, largest process 19.5 GB).
+
+Release runs
+------------
+
+``signoff run --release`` ran on the same build folder from clones of
+c3ecd19. Revision A's ran on 4 jobs beside the make run's own sign-off runs::
+
+   SIGNOFF PASS winchcombe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the 17 figures with runs/signoff.csv as committed
+at c3ecd19, which held the figures of ff86ee0, since the make run had not yet
+written its own. All lay within the bounds (setup 18.94 ps against 20.54 ps
+recorded, within 18.9 ps). A first attempt to run revision B's with
+``--record`` stopped at once (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), so it ran after
+the make run had written revision B's figures, on 8 jobs::
+
+   PASS  equiv        6 of 6 items passed, 285 s
+   PASS  frozen       7 of 7 items passed, 618 s
+   PASS  sdc          21 of 21 items passed, 1094 s
+   PASS  rtl          7 of 7 items passed, 2127 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS winchcombe_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its record check compared with the make run's own figures of revision B.
+The pending file's ``tool:`` row on revision B's port budgets did not stop
+either release run. That item stays open all the same (revb.rst).
+
 What failed or was not checked
 ------------------------------
 
