@@ -58,6 +58,10 @@ check in 813 s::
    PASS  sdc          21 of 21 items passed, 248 s
    ci exit 0 after 813 s
 
+At b230064, with the release run's records, it passed again in 718 s on an
+otherwise idle machine (``PASS  mutants      2 of 2 items passed, 388 s``,
+``ci exit 0 after 718 s``).
+
 An earlier run of the same split, before the function checks and the flow
 ran side by side, gave these parts (seconds, on a machine under a load of 13
 to 16):

@@ -75,7 +75,7 @@ and integration documents; the bit-exact reference model with its generated case
 `ENGINE_LANES` = 3, frozen at commit 5bb8023; the testbench, whose twelve runs pass; constraints for
 both modes; every stage from synthesis to GDS with the post-route ECO stage; revision B's ECO script;
 the hand-off views of both revisions; the formal script on the four surviving mutants, whose seven proofs pass; and CI in 14 minutes
-(813 s at 47e3404, runs/ci.rst).
+(718 s at b230064, runs/ci.rst).
 
 Open:
 
