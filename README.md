@@ -74,7 +74,7 @@ Closed: both revisions, signed off by the release run above; the specification, 
 and integration documents; the bit-exact reference model with its generated cases; the RTL at
 `ENGINE_LANES` = 3, frozen at commit 5bb8023; the testbench, whose twelve runs pass; constraints for
 both modes; every stage from synthesis to GDS with the post-route ECO stage; revision B's ECO script;
-the hand-off views of both revisions; the formal script on the four surviving mutants, whose seven proofs pass; and CI in 14 minutes
+the hand-off views of both revisions; the formal script on the four surviving mutants, whose seven proofs pass; and CI in 12 minutes
 (718 s at b230064, runs/ci.rst).
 
 Open:
@@ -113,7 +113,7 @@ Only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (14 minutes at c444a1e, runs/ci.rst) |
+| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (12 minutes at b230064, runs/ci.rst) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
