@@ -26,36 +26,54 @@ Outline and views
    * - Revision B views (``make revb-views``)
      - ``build/flow/revb/views/``
 
-Each view folder holds the GDS, the abstract LEF with the pins, the netlist, the SPEF, Liberty at SS,
-TT and FF, a hand-off SDC for each mode and the pin table (``*_pins.csv``, from the DEF by
-``flow/pin_table.py``). The kit has one set of extraction rules, so one SPEF serves every corner.
+Each view folder holds the GDS, the abstract LEF with the pins, the netlist, the SPEF, a late and an
+early Liberty view at each of SS, TT and FF, a hand-off SDC for each mode and the pin table
+(``*_pins.csv``, from the DEF by ``flow/pin_table.py``). The kit has one set of extraction rules, so one SPEF serves every corner.
 
-Each Liberty view is written by ``write_timing_model`` in a session that loads only its own corner's
-cell libraries, so the fast view carries fast clock-to-output and hold arcs. The functional SDC is
-read without its ``set_driving_cell`` and ``set_load``, so no chip-side driver or load is counted into
-the port arcs; the chip applies its own. The SRAM has a typical view only, which is read at every
-corner, so arcs through the SRAM are estimates at SS and FF.
+The Liberty views of each corner are written in a session that loads only that corner's cell
+libraries, so the fast views carry fast clock-to-output and hold arcs. The functional SDC is read
+without its driving cell and load, so no chip-side driver or load is counted into the port arcs. The
+chip applies its own.
+
+The arcs carry the block's sign-off derate, 5% on cells and nets and 10% on the SRAM, so the chip
+applies no derate to the block's cell. A Liberty table serves early and late analysis alike, so each
+corner has two files. The late view, ``winchcombe_<corner>.lib``, gives the latest derated arrival at
+each output, and the early view, ``winchcombe_<corner>_min.lib``, the earliest. Each of the four
+handshake outputs ``ce_ready``, ``rpt_valid``, ``ring_in_ready`` and ``ring_out_valid`` is the AND of
+its own register and a reset-synchronizer term, and its earliest arrival follows the register. Both
+files carry the same derated setup and hold arcs at the inputs. The chip reads both files of a
+corner, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max winchcombe_slow.lib
+   read_liberty -corner slow -min winchcombe_slow_min.lib
+
+Revision B's files are named ``winchcombe_revb_<corner>.lib`` and ``winchcombe_revb_<corner>_min.lib``.
+A tool that reads only the late file times hold at the outputs optimistically. The clock-tree arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) give the insertion delay without derate.
+
+The views also carry hold at ``scan_in``, which the functional SDC leaves out, so that the chip can
+time scan shift from them. The SRAM has a typical view only, which is read at every corner, so arcs
+through the SRAM are estimates at SS and FF.
 
 The hand-off SDCs (``*_func.sdc``, ``*_shift.sdc``) are the sign-off SDCs as OpenSTA reads them on the
 finished block, written out by ``flow/handoff_sdc.tcl`` with every value stated. They source nothing.
-Their header names the register pin that each clock's port delays are counted from, the one nearest
-the mean clock arrival, and that mean at SS and FF.
+Their header names the register pin that each clock's port delays are counted from, which is the
+same in both revisions, with the clock's mean arrival at SS and FF and the register's offset from it.
 
 What the views leave out:
 
-- The 5% on-chip variation derate of the sign-off SDC. On register paths the Liberty arcs read about
-  that much optimistic against flat timing (runs/views.rst).
-- The early clock-to-output of the four handshake outputs ``ce_ready``, ``rpt_valid``,
-  ``ring_in_ready`` and ``ring_out_valid``. Each is the AND of its own register and a term from its
-  domain's reset synchronizer, and the view's minimum arc seems to follow the later reset path. Hold
-  at these outputs reads 73 to 216 ps better from the view than flat, so the chip should check their
-  hold flat or against the hand-off SDC. The other outputs' hold reads 10 to 16 ps optimistic beyond
-  the derate.
 - Any figure of the SRAM beyond its typical model, which is read at every corner.
 - The scan chains' order, which is in ``build/flow/chains.txt``.
 
-``tests/views/compare_views.sh`` times a few ports of each stream from the Liberty view and flat from
-the netlist and SPEF, with the same clocks and zero port delays, at each corner.
+``make compare-views`` and ``make revb-compare-views`` time 36 ports, of every class and both ends
+of each bus, from the late and early views and flat from the netlist and SPEF with the sign-off
+derate, with the same clocks and zero port delays, at each corner, and the outputs with no load and
+with 5 and 40 fF. They fail when the views read any slack more than 1 ps better than flat timing, or
+when a check is missing on either side, and both sign-off targets depend on them. On the release
+run's databases the new views read at most 0.1 ps optimistic and 1.9 ps pessimistic
+(runs/views.rst).
 
 Power
 =====
@@ -123,7 +141,7 @@ Clocks
      - ``clk``
      - 943 ps (1.06 GHz); 10 ns in scan shift
      - 338.5, 251.7 and 202.6 ps
-     - ``u_engine.slice_re[2][50]/CLK`` (A), ``u_engine.p_double[3][2]/CLK`` (B)
+     - ``u_engine.slice_re[2][50]/CLK``, in scan shift ``u_select.high_term[5]/CLK``
    * - ``ring_clk``
      - ``ring_clk``
      - 4 ns (250 MHz); 10 ns in scan shift
@@ -136,8 +154,13 @@ only the typical corner's libraries and the final SPEF. It reads 251.8 ps for ``
 Revision B keeps the clock tree of revision A, so its insertion delays are the same within 0.1 ps.
 
 The port budgets count from these mean arrivals, as the sign-off SDCs state with ``at_mean_arrival``
-and the hand-off SDCs with ``-reference_pin`` on the register named above. Each revision's SDC
-picks the register nearest its own mean, so the two name different ``clk`` registers.
+and the hand-off SDCs with ``-reference_pin`` on the register named above. The sign-off SDC takes
+the register nearest the mean in each revision, and for ``clk`` in functional mode revision B's pick
+is ``u_engine.p_double[3][2]/CLK``. The hand-off SDCs of both revisions name the registers in the
+table instead, so that the chip sees one reference. ``flow/handoff_sdc.tcl`` stops if one of them
+lies more than 1 ps from the mean at SS or FF. In the release run's databases the functional mode's
+registers lie within 0.1 ps of the mean in both revisions. The shift mode's ``clk`` register, which
+the sign-off SDC picks in both, lies 0.6 ps from it.
 
 Both clocks enter on the south edge and are buffered inside the block. The SRAM clock pins are on an
 early branch of ``clk``, so the insertion delay to the SRAMs is shorter than to the flops. The core

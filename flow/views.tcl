@@ -41,24 +41,49 @@ read_spef -corner $corner $spef
 # Constraints without the board
 # write_timing_model counts the SDC's driving cell and output load into
 # every port arc, so the model is written from a copy of the functional SDC
-# without those two commands.
+# without those two commands. The port delays go too, since the arcs are
+# measured below from zero delay at the clock edge. The scan ports keep
+# their hold checks, so that the views carry hold at scan_in for the chip's
+# shift timing.
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "sdc/func.sdc"}]
 set sdc_file [open $sdc]
 set lines {}
+set derates {}
 foreach line [split [read $sdc_file] \n] {
-  if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
-    lappend lines $line
+  if {[regexp {^\s*(set_driving_cell|set_load|set_input_delay|set_output_delay)\s} $line]} {
+    continue
   }
+  if {[regexp {^\s*set_false_path -hold -(from|to) \[get_ports scan_(in|out)\[\*\]\]\s*$} $line]} {
+    continue
+  }
+  if {[regexp {^\s*set_timing_derate\s} $line]} {
+    lappend derates $line
+  }
+  lappend lines $line
 }
 close $sdc_file
-set unloaded_sdc ${base}_unloaded.sdc
-set unloaded_file [open $unloaded_sdc w]
-puts $unloaded_file "# [file tail $sdc] without set_driving_cell and set_load, written by flow/views.tcl"
-puts $unloaded_file [join $lines \n]
-close $unloaded_file
+if {[llength $derates] == 0} {
+  error "$sdc sets no derate"
+}
+set model_sdc ${base}_model.sdc
+set model_file [open $model_sdc w]
+puts $model_file "# [file tail $sdc] without driving cell, load, port delays and the scan ports' hold exceptions, written by flow/views.tcl"
+puts $model_file [join $lines \n]
+close $model_file
 
 # Model
 set ::clock_tree_built 1
-read_sdc $unloaded_sdc
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -scene $corner -library_name [file tail $base] $base.lib
+set structure ${base}_structure.lib
+write_timing_model -scene $corner -library_name [file tail $base] $structure
+
+# Late and early views
+source flow/view_arcs.tcl
+lassign [view_arcs::read_structure $structure] pins loads
+lassign [view_arcs::measure $pins $loads $derates] values arrival outputs inputs lift
+lassign [view_arcs::write $structure $base.lib ${base}_min.lib [file tail $base] $loads $values $arrival] moved deviation
+file delete $structure
+puts [format "views %s.lib and %s_min.lib: %d outputs, %d inputs, %d tables rewritten" $base $base $outputs $inputs $moved]
+puts [format "write_timing_model's tables within %.2f ps of the latest arrival without derate at the same total load; bend margin up to %.2f ps" \
+  $deviation $lift]

@@ -1,7 +1,8 @@
-# Port timing of a block's Liberty view against flat timing of its netlist
-# Env: CORNER (slow, typical or fast), KIND (model or flat), LIB (the view),
-# NETLIST, BLOCK and SPEF (the block), WRAPPER (a top with one instance u of
-# the block), OUT (slack table).
+# Port timing of a block's Liberty views against flat timing of its netlist
+# Env: CORNER (slow, typical or fast), KIND (model or flat), LIB and MIN_LIB
+# (the late and early views), NETLIST, BLOCK and SPEF (the block), WRAPPER (a
+# top with one instance u of the block), PORTS (names to time), LOADS
+# (output loads), OUT (slack table).
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
@@ -11,7 +12,8 @@ set lib_dir $platform_dir/lib/NLDM
 suppress_msg 1212
 define_corners $corner
 if {$::env(KIND) eq "model"} {
-  read_liberty -corner $corner $::env(LIB)
+  read_liberty -corner $corner -max $::env(LIB)
+  read_liberty -corner $corner -min $::env(MIN_LIB)
 } else {
   foreach vt {LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
@@ -59,7 +61,13 @@ if {$::env(KIND) eq "flat"} {
 }
 set core_ports [get_ports {ce_* rpt_*}]
 set ring_ports [get_ports {ring_in_valid ring_in_ready ring_in_data* ring_in_first ring_out_*}]
-foreach {clock ports} [list clk $core_ports ring_clk $ring_ports] {
+# Chains 0 to 14 shift on clk and chain 15 on ring_clk.
+set core_scan_ports {}
+foreach index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
+  lappend core_scan_ports {*}[get_ports [list scan_in[$index] scan_out[$index]]]
+}
+set ring_scan_ports [get_ports {scan_in[15] scan_out[15]}]
+foreach {clock ports} [list clk $core_ports ring_clk $ring_ports clk $core_scan_ports ring_clk $ring_scan_ports] {
   foreach port $ports {
     if {[get_property $port direction] eq "input"} {
       set_input_delay 0 -clock $clock $port
@@ -70,23 +78,29 @@ foreach {clock ports} [list clk $core_ports ring_clk $ring_ports] {
 }
 
 # Slack table
-set ports {ce_valid ce_data[0] ce_data[159] ce_prb[8] ce_last ce_ready
-           rpt_ready rpt_valid rpt_data[0] rpt_data[63] rpt_last
-           ring_in_valid ring_in_data[0] ring_in_ready ring_out_ready ring_out_data[15] ring_out_valid}
+# Inputs are timed once, outputs at each load of env LOADS (fF), the first
+# of which is 0.
 set file [open $::env(OUT) w]
-foreach name $ports {
-  set port [get_ports $name]
-  foreach min_max {max min} {
-    if {[get_property $port direction] eq "input"} {
-      set paths [find_timing_paths -from $port -path_delay $min_max]
-    } else {
-      set paths [find_timing_paths -to $port -path_delay $min_max]
+foreach load $::env(LOADS) {
+  set_load $load [all_outputs]
+  foreach name $::env(PORTS) {
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    if {$direction eq "input" && $load != 0} continue
+    set label [expr {$load == 0 ? $name : "$name@${load}fF"}]
+    foreach min_max {max min} {
+      if {$direction eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay $min_max]
+      } else {
+        set paths [find_timing_paths -to $port -path_delay $min_max]
+      }
+      set check [dict get {max setup min hold} $min_max]
+      if {[llength $paths] == 0} {
+        puts $file "$corner $label $check none"
+      } else {
+        puts $file [format "%s %s %s %.1f" $corner $label $check [get_property [lindex $paths 0] slack]]
+      }
     }
-    if {[llength $paths] == 0} {
-      error "no $min_max path at $name"
-    }
-    puts $file [format "%s %s %s %.1f" $corner $name [dict get {max setup min hold} $min_max] \
-      [get_property [lindex $paths 0] slack]]
   }
 }
 close $file
