@@ -82,7 +82,7 @@ for {set round 0} {$round < 6} {incr round} {
     set clock_pin [$gate findITerm CLK]
     if {$offset < 0} {
       set delay [odb::dbInst_create $block $delay_master clk_balance_$delay_count]
-      set delay_net [odb::dbNet_create $block clk_balance_$delay_count]
+      set delay_net [odb::dbNet_create $block clk_balance_${delay_count}_net]
       $delay_net setSigType CLOCK
       $delay setLocation {*}[$gate getLocation]
       $delay setPlacementStatus PLACED
@@ -271,7 +271,7 @@ set scan_enable_delays 0
 set port_net [[$block findBTerm scan_en] getNet]
 while {[scan_enable_slack min fast] < 15.0 && $scan_enable_delays < 40} {
   set delay [odb::dbInst_create $block $delay_master scan_en_delay_$scan_enable_delays]
-  set delay_net [odb::dbNet_create $block scan_en_delay_$scan_enable_delays]
+  set delay_net [odb::dbNet_create $block scan_en_delay_${scan_enable_delays}_net]
   set loads {}
   foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
 puts "filler cells: $fill_count"
 
 # Net names
-# Verilog gives instances and nets one namespace, and the clock tree and
-# scan enable scripts named some nets after their buffers, which stopped the
-# final netlist's simulation. Such nets get a suffix.
+# Verilog gives instances and nets one namespace, so a net named after an
+# instance stops the final netlist's simulation. The tree scripts name their
+# nets apart, and this count stays 0 unless a new step breaks that.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -41,9 +41,12 @@ proc centroid {items} {
   return [list [expr {round($sum_x / [llength $items])}] [expr {round($sum_y / [llength $items])}]]
 }
 
+# Each buffer drives a net named after it with a _net suffix. A net named
+# exactly as its driver makes the SPEF's internal nodes (name:index) read as
+# pins of that buffer, and the parasitics of the net are then dropped.
 proc tree_buffer {master name location input_net} {
   set inst [odb::dbInst_create $::block [$::scan_enable_db findMaster $master] $name]
-  set output_net [odb::dbNet_create $::block $name]
+  set output_net [odb::dbNet_create $::block ${name}_net]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
