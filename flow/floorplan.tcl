@@ -7,9 +7,29 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Area to place
-# Flops are counted at the area of the scan flop that replaces them, so the
-# outline holds after the scan stage.
+# Outline
+# The outline is fixed at RTL freeze. It was derived once from the frozen
+# netlist: 12,411.2 um2 of cells (8,768 flops counted at the scan flop's
+# area) and 20 SRAMs of 280.9 um2 at 56% utilization give 32,194.8 um2 of
+# core. A die twice as wide as it is tall, with an eight-row margin (2.16 um,
+# also 40 sites) on every side, has a core of H x (2 H + 4.32 um), so
+# H = 125.800 um, and 466 rows (125.820 um) come nearest. The margin also
+# puts the core origin on the M4 track grid.
+set row_height 0.27
+set site_width 0.054
+set margin 2.16
+set core_rows 466
+set core_sites 4740
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+if {abs($die_width - 260.280) > 1e-6 || abs($die_height - 130.140) > 1e-6} {
+  error "outline: die [format %.3f $die_width] x [format %.3f $die_height] um is not the frozen 260.280 x 130.140 um"
+}
+
+# Utilization of this netlist
+# Flops are counted at the area of the scan flop that replaces them.
 set cell_area 0.0
 set flop_count 0
 set macro_area 0.0
@@ -31,42 +51,12 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-
-# Outline
-# With a margin of eight rows (2.16 um, also 40 sites) on every side, a die
-# exactly twice as wide as it is tall has a core width of 2 H + 2.16 um, a
-# whole number of sites for any whole number of rows. The margin also puts
-# the core origin on the M4 track grid. The row count is the one whose
-# utilization comes nearest the target.
-set target_utilization 0.56
-set row_height 0.27
-set site_width 0.054
-set margin 2.16
-set placed_area [expr {$cell_area + $macro_area}]
-set core_target [expr {$placed_area / $target_utilization}]
-set height_estimate [expr {(-$margin + sqrt($margin * $margin + 2.0 * $core_target)) / 2.0}]
-set best_error 1.0
-foreach rows [list [expr {int($height_estimate / $row_height)}] [expr {int($height_estimate / $row_height) + 1}]] {
-  set height [expr {$rows * $row_height}]
-  set utilization [expr {$placed_area / ($height * (2.0 * $height + 2.0 * $margin))}]
-  if {abs($utilization - $target_utilization) < $best_error} {
-    set best_error [expr {abs($utilization - $target_utilization)}]
-    set core_rows $rows
-  }
-}
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {2.0 * $core_height + 2.0 * $margin}]
-set core_sites [expr {round($core_width / $site_width)}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set die_width [expr {2.0 * $die_height}]
 set core_area [expr {$core_width * $core_height}]
-puts "Outline derivation"
+puts "Outline"
 puts [format "  cells %.1f um2 (%d flops at scan flop area), macros %d x %.1f = %.1f um2" \
   $cell_area $flop_count [llength $macros] [expr {$macro_area / [llength $macros]}] $macro_area]
-puts [format "  core at %.0f%% utilization: %.1f um2, from H (2 H + %.2f) = area, H = %.3f um" \
-  [expr {100 * $target_utilization}] $core_target [expr {2.0 * $margin}] $height_estimate]
 puts [format "  core %d rows x %d sites = %.3f x %.3f um = %.1f um2, utilization %.2f%%" \
-  $core_rows $core_sites $core_width $core_height $core_area [expr {100.0 * $placed_area / $core_area}]]
+  $core_rows $core_sites $core_width $core_height $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "  die %.3f x %.3f um (ratio %.6f) with a %.2f um margin" \
   $die_width $die_height [expr {$die_width / $die_height}] $margin]
 

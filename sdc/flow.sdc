@@ -32,16 +32,26 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# Hold margin at the inputs
+# OpenROAD's timer launches an input from its reference register's clock
+# arrival without the early derate, where sign-off's derates it, so the flow
+# read hold at ce_data[3] 10.5 ps better than sign-off (14.2 against 3.7 ps
+# at FF). Each minimum input delay is lowered by 5% of the reference
+# register's arrival at FF, rounded up (199 ps on clk, about 65 ps on ring_clk), so
+# that hold repair leaves sign-off its own margin at these ports too.
+set core_hold_margin -11
+set ring_hold_margin -4
+
 # Channel estimates
 set ce_inputs [get_ports {ce_valid ce_data[*] ce_prb[*] ce_ant[*] ce_group[*] ce_exp[*] ce_first ce_last}]
 set_input_delay {*}$core_outside -max 490 $ce_inputs
-set_input_delay {*}$core_outside -min 0 $ce_inputs
+set_input_delay {*}$core_outside -min $core_hold_margin $ce_inputs
 set_output_delay {*}$core_outside -max 490 [get_ports ce_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports ce_ready]
 
 # Report
 set_input_delay {*}$core_outside -max 453 [get_ports rpt_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports rpt_ready]
+set_input_delay {*}$core_outside -min $core_hold_margin [get_ports rpt_ready]
 set rpt_outputs [get_ports {rpt_valid rpt_data[*] rpt_first rpt_last}]
 set_output_delay {*}$core_outside -max 453 $rpt_outputs
 set_output_delay {*}$core_outside -min 0 $rpt_outputs
@@ -65,7 +75,7 @@ set_false_path -from [get_ports test_mode]
 # Register ring
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_in_first ring_out_ready}]
 set_input_delay {*}$ring_outside -max 1600 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_input_delay {*}$ring_outside -min $ring_hold_margin $ring_inputs
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*] ring_out_first}]
 set_output_delay {*}$ring_outside -max 1600 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
@@ -78,11 +88,11 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max 0 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $core_hold_margin $core_scan_inputs
 set_output_delay {*}$core_outside -max 0 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$ring_outside -max 0 [get_ports scan_in[15]]
-set_input_delay {*}$ring_outside -min 0 [get_ports scan_in[15]]
+set_input_delay {*}$ring_outside -min $ring_hold_margin [get_ports scan_in[15]]
 set_output_delay {*}$ring_outside -max 0 [get_ports scan_out[15]]
 set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[15]]
 
