@@ -211,17 +211,31 @@ final-checks: $(FLOW_DIR)/7_finish.odb
 	  { tail -n 40 $(LOG_DIR)/check_plan.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/check_plan.log
 
-# Every check of the sign-off command on the finished block, after our own
-# (make -k runs it even when one of ours fails)
+# Hand-off SPEF of each revision against its hand-off netlist, and no stage
+# that misread the flow's own SPEF
+.PHONY: spef-read revb-spef-read
+spef-read: views
+	tests/parasitics/spef_read.sh $(VIEW_DIR)/7_finish.v $(VIEW_DIR)/winchcombe.spef winchcombe build/spef_read/winchcombe
+	@! grep -H -m1 'STA-1652' $(LOG_DIR)/[1-7]_*.log || { echo "spef-read: FAIL: a stage misread a SPEF"; exit 1; }
+
+revb-spef-read: revb-views
+	tests/parasitics/spef_read.sh $(REVB_DIR)/views/revb.v $(REVB_DIR)/views/winchcombe_revb.spef winchcombe build/spef_read/winchcombe_revb
+	@! grep -H -m1 'STA-1652' $(LOG_DIR)/revb.log || { echo "spef-read: FAIL: the revision B ECO misread a SPEF"; exit 1; }
+
+# Every check of the sign-off command on each finished block, and our own
+# checks beside them. A failing own check then stops no sign-off run under
+# make -k, and make still exits non-zero.
 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-# With make -j the two runs take turns (flock), since both may write the record.
-signoff: signoff-a signoff-b
+OWN_CHECKS_A := views compare-views final-checks spef-read
+OWN_CHECKS_B := revb-views revb-compare-views check-flops revb-budgets revb-checks revb-spef-read
+signoff: signoff-a signoff-b $(OWN_CHECKS_A) $(OWN_CHECKS_B)
 
-signoff-a: $(FLOW_DIR)/7_finish.gds views final-checks | $(LOG_DIR)
+# With make -j the two runs take turns (flock), since both may write the record.
+signoff-a: $(FLOW_DIR)/7_finish.gds | $(LOG_DIR)
 	flock $(LOG_DIR)/signoff.lock signoff run signoff/winchcombe.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-b: $(FLOW_DIR)/revb/revb.gds revb-views check-flops revb-budgets | $(LOG_DIR)
+signoff-b: $(FLOW_DIR)/revb/revb.gds | $(LOG_DIR)
 	flock $(LOG_DIR)/signoff.lock signoff run signoff/winchcombe_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 clean:
@@ -237,7 +251,7 @@ FORCE:
 # database, reroutes and repairs their nets, and refills, all in revb/.
 REVB_DIR := $(FLOW_DIR)/revb
 REVB_SPEF ?= $(FLOW_DIR)/7_finish.spef
-.PHONY: revb check-flops revb-budgets revb-views signoff-a signoff-b
+.PHONY: revb check-flops revb-budgets revb-checks revb-views signoff-a signoff-b
 
 $(REVB_DIR):
 	mkdir -p $@
@@ -261,6 +275,17 @@ check-flops: $(REVB_DIR)/revb.odb
 	  { tail -n 40 $(LOG_DIR)/check_flops.log; exit 1; }
 	@tail -n 1 $(LOG_DIR)/check_flops.log
 
+# Own checks on revision B's finished database, its plan check with the ce_
+# pins on the north edge
+revb-checks: $(REVB_DIR)/revb.odb | $(LOG_DIR)
+	SCAN_DIR=$(REVB_DIR)/scan SCAN_DATABASE=$< SCAN_CHAINS=$(FLOW_DIR)/chains.txt tests/scan/scan_flush.sh
+	IN=$< $(OPENROAD) -no_init -exit flow/vt_share.tcl > $(LOG_DIR)/vt_share_revb.log 2>&1 || \
+	  { tail -n 5 $(LOG_DIR)/vt_share_revb.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/vt_share_revb.log
+	PLAN_REVISION=b $(OPENROAD) -python -exit flow/check_plan.py $(FLOW_DIR) $< > $(LOG_DIR)/check_plan_revb.log 2>&1 || \
+	  { tail -n 40 $(LOG_DIR)/check_plan_revb.log; exit 1; }
+	@tail -n 20 $(LOG_DIR)/check_plan_revb.log
+
 # Revision B's port budgets in its SDC, which the sign-off command holds to
 # revision A's locked ones
 revb-budgets:
@@ -270,7 +295,8 @@ revb-budgets:
 # corner, the SPEF (one set of extraction rules serves every corner), a
 # standalone SDC for each mode and the pin table.
 # Arguments: database, DEF, view folder, view name, functional SDC, shift SDC,
-# SPEF.
+# SPEF, and for revision B the path and name stem of revision A's hand-off
+# SDCs, whose reference registers it takes.
 define handoff_views
 rm -rf $(3)
 mkdir -p $(3)
@@ -279,9 +305,9 @@ for corner in slow typical fast; do \
   CORNER=$$corner SDC=$(5) SPEF=$(3)/$(4).spef \
     $(call run_stage,flow/views.tcl,$(1),$(3)/$(4)_$$corner.odb,$(4)_views_$$corner); \
 done
-MODE=func SDC=$(5) SPEF=$(3)/$(4).spef \
+$(if $(8),REFERENCE=$(8)_func.sdc) MODE=func SDC=$(5) SPEF=$(3)/$(4).spef \
   $(call run_stage,flow/handoff_sdc.tcl,$(1),$(3)/$(4)_func.sdc,$(4)_sdc_func)
-MODE=shift SDC=$(6) SPEF=$(3)/$(4).spef \
+$(if $(8),REFERENCE=$(8)_shift.sdc) MODE=shift SDC=$(6) SPEF=$(3)/$(4).spef \
   $(call run_stage,flow/handoff_sdc.tcl,$(1),$(3)/$(4)_shift.sdc,$(4)_sdc_shift)
 $(PYTHON) flow/pin_table.py $(2) $(3)/$(4)_pins.csv
 endef
@@ -290,6 +316,18 @@ views: $(FLOW_DIR)/7_finish.gds $(FLOW_DIR)/7_finish.spef
 	$(call handoff_views,$(FLOW_DIR)/7_finish.odb,$(FLOW_DIR)/7_finish.def,$(VIEW_DIR),winchcombe,sdc/func.sdc,sdc/shift.sdc,$(FLOW_DIR)/7_finish.spef)
 	cp $(FLOW_DIR)/7_finish.v $(FLOW_DIR)/7_finish.lef $(FLOW_DIR)/7_finish.gds $(VIEW_DIR)/
 
-revb-views: $(REVB_DIR)/revb.gds
-	$(call handoff_views,$(REVB_DIR)/revb.odb,$(REVB_DIR)/revb.def,$(REVB_DIR)/views,winchcombe_revb,sdc/func_revb.sdc,sdc/shift.sdc,$(REVB_DIR)/revb.spef)
+revb-views: $(REVB_DIR)/revb.gds views
+	$(call handoff_views,$(REVB_DIR)/revb.odb,$(REVB_DIR)/revb.def,$(REVB_DIR)/views,winchcombe_revb,sdc/func_revb.sdc,sdc/shift.sdc,$(REVB_DIR)/revb.spef,$(VIEW_DIR)/winchcombe)
 	cp $(REVB_DIR)/revb.v $(REVB_DIR)/revb.lef $(REVB_DIR)/revb.gds $(REVB_DIR)/views/
+
+# Each revision's late and early views against flat timing of its netlist
+.PHONY: compare-views revb-compare-views
+compare-views: views
+	tests/views/compare_views.sh $(VIEW_DIR) winchcombe $(FLOW_DIR)/7_finish.v $(FLOW_DIR)/compare_views/winchcombe.txt > $(LOG_DIR)/compare_views.log 2>&1 || \
+	  { tail -n 40 $(LOG_DIR)/compare_views.log; exit 1; }
+	@tail -n 2 $(LOG_DIR)/compare_views.log
+
+revb-compare-views: revb-views
+	tests/views/compare_views.sh $(REVB_DIR)/views winchcombe_revb $(REVB_DIR)/revb.v $(FLOW_DIR)/compare_views/winchcombe_revb.txt > $(LOG_DIR)/revb_compare_views.log 2>&1 || \
+	  { tail -n 40 $(LOG_DIR)/revb_compare_views.log; exit 1; }
+	@tail -n 2 $(LOG_DIR)/revb_compare_views.log

@@ -1,8 +1,10 @@
 """Hold the placed block and the flow settings to the floorplan and scan plan.
 
-Run as: openroad -python -exit flow/check_plan.py [STAGE_DIR]
+Run as: openroad -python -exit flow/check_plan.py [STAGE_DIR [FINISHED_DATABASE]]
 STAGE_DIR (default build/flow) holds 3_scan.odb, 4_place.odb and 4_place_grt.odb.
+A finished database, when given, is judged in place of the last two.
 With PLACE_STOP=global, 4_place.odb is a global placement and has no global route.
+PLAN_REVISION=b judges the pins by revision B's sides.
 """
 import os
 import re
@@ -12,6 +14,10 @@ from pathlib import Path
 import odb
 
 TARGET_UTILIZATION = 0.56
+# Outline frozen at RTL freeze, in database units (nm): die, then core
+FROZEN_OUTLINE = (260280, 130140, 255960, 125820)
+CORE_ROWS = 466
+CORE_SITES = 4740
 UTILIZATION_TOLERANCE = 0.005
 REGION_DENSITY_CAP = 0.65
 ROW_HEIGHT = 270
@@ -34,6 +40,7 @@ FORBIDDEN_LAYERS = {"M8", "M9", "V7", "V8", "V9", "Pad"}
 
 failures = []
 global_only = os.environ.get("PLACE_STOP") == "global"
+revision = os.environ.get("PLAN_REVISION", "a")
 
 
 def check(ok, label, detail=""):
@@ -80,9 +87,11 @@ def bank_index(name):
 
 # Flow settings
 def check_settings():
-    util = setting("flow/floorplan.tcl", r"^set target_utilization ([\d.]+)")
-    check(util is not None and abs(float(util) - TARGET_UTILIZATION) < 1e-9,
-          "floorplan target utilization 0.56", f"set to {util}")
+    rows = setting("flow/floorplan.tcl", r"^set core_rows (\d+)")
+    sites = setting("flow/floorplan.tcl", r"^set core_sites (\d+)")
+    check((rows, sites) == (str(CORE_ROWS), str(CORE_SITES)),
+          f"floorplan states the frozen core of {CORE_ROWS} rows and {CORE_SITES} sites",
+          f"set to {rows} rows and {sites} sites")
     density = setting("flow/place.tcl", r"^set placement_density ([\d.]+)")
     check(density is not None and float(density) <= REGION_DENSITY_CAP,
           "placement target density under the region cap", f"set to {density}")
@@ -103,6 +112,9 @@ def check_outline(block):
     dbu = block.getDefUnits()
     check(die.dx() == 2 * die.dy(), "die exactly 2:1",
           f"{die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
+    check((die.dx(), die.dy(), core.dx(), core.dy()) == FROZEN_OUTLINE,
+          "outline as frozen: die 260.280 x 130.140 um, core 255.960 x 125.820 um",
+          f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um")
     check(core.dx() % SITE_WIDTH == 0 and core.dy() % ROW_HEIGHT == 0,
           "core a whole number of sites and rows",
           f"{core.dx() / SITE_WIDTH:.3f} sites x {core.dy() / ROW_HEIGHT:.3f} rows")
@@ -231,6 +243,8 @@ def check_keepouts(block, macros):
 # Pins by interface
 def pin_rules(name, die, dbu):
     centre = (die.xMin() + die.xMax()) / 2
+    if name.startswith("ce_") and revision == "b":
+        return "north", lambda b: b.xMax() <= centre
     if name.startswith("ce_"):
         return "west", lambda b: b.yMin() >= (die.yMin() + die.yMax()) / 2
     if name.startswith("rpt_"):
@@ -277,7 +291,7 @@ def check_pins(block):
             layer = shape.getTechLayer().getName()
             if pin_edge(shape, die) != edge or layer not in ("M4", "M5") or (extra and not extra(shape)):
                 misplaced.append(f"{name} {pin_edge(shape, die)} {layer}")
-    check(count > 0 and not misplaced, "pin sides by interface",
+    check(count > 0 and not misplaced, f"pin sides by interface, revision {revision.upper()}",
           f"{count} signal pins" + (f", wrong: {misplaced[:5]}" if misplaced else ""))
 
 
@@ -315,6 +329,7 @@ def check_layers(block):
 
 
 # Region density
+# Fill is left out, so that a finished database is judged on its placed cells.
 def density_regions(block, macros):
     core = block.getCoreArea()
     channel = 6000
@@ -346,7 +361,8 @@ def check_density(block, macros):
     regions = density_regions(block, macros)
     blocked = [box(b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
     cells = [box(inst.getBBox()) for inst in block.getInsts()
-             if not inst.getMaster().isBlock() and inst.isPlaced()]
+             if not inst.getMaster().isBlock() and inst.isPlaced()
+             and inst.getMaster().getType() != "CORE_SPACER"]
     worst = 0.0
     for name, rect in regions.items():
         free = (rect[2] - rect[0]) * (rect[3] - rect[1]) - sum(overlap(rect, b) for b in blocked)
@@ -469,11 +485,16 @@ def check_chains(block):
 
 def main():
     stage_dir = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+    finished = Path(sys.argv[2]) if len(sys.argv) > 2 else None
+    if revision not in ("a", "b"):
+        check(False, "pin sides of the revision", f"no rule for PLAN_REVISION={revision}")
     check_settings()
     start = load(stage_dir / "3_scan.odb")
     if start:
         check_utilization(start)
-    placed = load(stage_dir / "4_place.odb")
+    if finished:
+        print(f"note: placement, pins, chains and routing layers judged on {finished}")
+    placed = load(finished or stage_dir / "4_place.odb")
     if placed:
         check_outline(placed)
         macros = check_macros(placed)
@@ -486,6 +507,8 @@ def main():
     # layers are judged on the power grid and the pins alone.
     if global_only:
         print("note: global placement without global route, routing layers judged on the grid and pins")
+        routed = placed
+    elif finished:
         routed = placed
     else:
         routed = load(stage_dir / "4_place_grt.odb")

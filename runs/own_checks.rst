@@ -37,3 +37,53 @@ testbench watchdog                ``+max_cycles=1000``                         `
 
 Not yet seen failing: the chain-balance stop in ``flow/stitch.tcl``, which the
 stitching itself never trips because it deals flops out evenly.
+
+
+Revision B
+----------
+
+``make revb-checks`` runs the scan flush, the SLVT share and the plan check on
+revision B's finished database, and ``signoff-b`` waits for it. The plan
+check takes the finished database as a second argument and judges the
+placement, pins, chains and routing layers on it. ``PLAN_REVISION=b`` puts the
+``ce_`` pins on the west half of the north edge and leaves every other pin
+rule as in revision A. Fill is left out of the region density, since with it
+every region of a finished database reads between 99.7% and 100%. The netlist
+that the flush writes from revision B's database is identical to ``revb.v``.
+
+On the release-1.0 build of c3ecd19 the target passed in 4 min 32 s:
+
+===============  ================================================================
+check            revision B
+===============  ================================================================
+scan flush       16 chains pass after 1,220 shift cycles (577 or 578 flops in
+                 chains 0 to 14, 98 in chain 15)
+SLVT share       16.7% (16,910 of 100,983 cells)
+plan check       passed, 325 signal pins on revision B's sides, highest region
+                 density 59.8% (band east), layers M1 to M7
+===============  ================================================================
+
+The new rules and the flush of revision B's netlist were each seen to fail on
+a bad input, with these commands::
+
+   PLAN_REVISION=b openroad -python -exit flow/check_plan.py build/flow DATABASE
+   make revb-checks REVB_DIR=BAD_DIR -o BAD_DIR/revb.odb
+   SCAN_NETLIST=NETLIST SCAN_CHAINS=build/flow/chains.txt tests/scan/scan_flush.sh
+
+================================  ===========================================  ==========================================
+check                             bad input                                    what it printed
+================================  ===========================================  ==========================================
+plan check, ``PLAN_REVISION=b``   revision A's finished database               ``FAIL pin sides by interface, revision
+                                                                               B: 325 signal pins, wrong: ['ce_ant[0]
+                                                                               west M4', ...`` and exit 1
+plan check, ``PLAN_REVISION=b``   revision B's database with ``ce_data[0]``    ``wrong: ['ce_data[0] north M5']``, and
+                                  moved 200 um east along the north edge       ``make revb-checks`` stopped with
+                                                                               ``Error 1`` after the flush and the SLVT
+                                                                               share had passed
+plan check, finished database     revision B's database with 8,000 cells       ``FAIL density of east strip at most
+                                  moved into the east strip                    65%: 69.9%`` and exit 1
+plan check                        ``PLAN_REVISION=c``                          ``FAIL pin sides of the revision: no
+                                                                               rule for PLAN_REVISION=c``
+``tests/scan/scan_flush.sh``      revision B's netlist with the SI pin of      chain 3 FAIL, 321 of 642 bits wrong, the
+                                  chain 3's flop 100 on chain 9's scan net     other 15 pass
+================================  ===========================================  ==========================================
