@@ -35,7 +35,7 @@ module core_start (
     .core_rst_n(core_rst_n), .\u_seq.engine_start (engine_start), .\u_accum_ctrl.set_written (set_written)
   );
 
-  // clk toggles in every step, so the bounded run counts clk cycles, and ring_clk is free
+  // clk toggles in every step, so the induction counts clk cycles, and ring_clk is free
   logic clk_before = 1'b0;
   logic stepped = 1'b0;
 
@@ -44,8 +44,8 @@ module core_start (
     stepped <= 1'b1;
   end
 
-  // The run starts with a core reset, and every later reset edge brings the reset registers back to
-  // the same state, so a bounded run from the first one covers every reset.
+  // The run starts with a core reset. Every 12 cycles that end within 12 cycles of a reset edge
+  // contain that edge, so an induction over 24 steps needs no bound on the run.
   logic [3:0] since_reset = '0;
   logic       first_edge_seen = 1'b0;
 

@@ -36,8 +36,10 @@ PY
 }
 
 # prove NAME READER FILES...: every register starts at 0. READER slang takes hierarchical
-# references, verilog takes \$global_clock. The engine is abc pdr with free clocks unless the call
-# sets engine, depth or multiclock.
+# references, verilog takes \$global_clock, and mixed reads the last file as verilog and the rest
+# with slang. The engine is abc pdr with free clocks unless the call sets engine, depth or
+# multiclock. Undriven bits are free unless undriven=zero. top names another top module, and
+# registers="MODE MODULE KIND" passes the design through shared_registers.py.
 prove() {
   local name=$1 reader=$2
   shift 2
@@ -56,12 +58,16 @@ prove() {
     echo "${engine:-abc pdr}"
     echo
     echo "[script]"
+    local files=("${@##*/}")
     if [ "$reader" = slang ]; then
-      echo "read_slang ${*##*/} --top $name"
+      echo "read_slang ${files[*]} --top ${top:-$name}"
+    elif [ "$reader" = mixed ]; then
+      echo "read_slang ${files[*]:0:$#-1}"
+      echo "read -formal ${files[$#-1]}"
     else
-      echo "read -formal ${*##*/}"
+      echo "read -formal ${files[*]}"
     fi
-    echo "prep -top $name"
+    echo "prep -top ${top:-$name}"
     # With one clock every register steps in every cycle, so a register behind a clock gate would
     # be wrong. Its gate's latch stays in the logic only if such a register does.
     if [ "${multiclock:-on}" = off ]; then
@@ -70,16 +76,27 @@ prove() {
     # the RTL's own read-write assertion speaks of the whole block's schedule, not of these proofs
     echo "chformal -remove a:src=sram_2p_128x64.sv*"
     echo "memory_map"
+    if [ -n "${registers:-}" ]; then
+      echo "opt -fast"
+      echo "write_rtlil shared_in.il"
+      echo "exec -expect-return 0 -- python3 shared_registers.py shared_in.il shared_out.il $registers"
+      echo "design -reset"
+      echo "read_rtlil shared_out.il"
+      echo "hierarchy -top ${top:-$name}"
+    fi
     echo "opt_clean"
     echo "setundef -zero -init"
     echo "techmap"
     echo "opt -fast"
-    echo "setundef -anyseq -undriven"
+    echo "setundef -${undriven:-anyseq} -undriven"
     echo
     echo "[files]"
     for file in "$@"; do
       echo "$file"
     done
+    if [ -n "${registers:-}" ]; then
+      echo "$formal/shared_registers.py"
+    fi
   } > "$out/$name.sby"
   set +e
   timeout "$time_limit" sby -f -d "$out/$name" "$out/$name.sby" > "$out/$name.log" 2>&1
@@ -135,15 +152,67 @@ prove bank_array_read_enable slang $rtl/bank_array.sv $rtl/sram_2p_128x64.sv \
 prove engine_reads slang $rtl/qf_engine.sv $rtl/clock_gate.sv $icg $formal/engine_reads.sv
 prove accum_reads slang $rtl/accum_ctrl.sv $rtl/clock_gate.sv $icg $formal/accum_reads.sv
 
-# qf_engine: wideband valid pipeline without its reset, next to the unmutated engine
-prove engine_wide_shadow slang $rtl/qf_engine.sv $rtl/clock_gate.sv $icg $formal/engine_wide_shadow.sv
+# qf_engine: lane clock gate always open, beside the unmutated engine. The first proof shows that
+# the registers outside the lane pipeline agree, and the second then shares them.
+mutate rtl/qf_engine.sv qf_engine "$out/qf_engine_lane_mutant.sv" \
+  "    .enable(lane_clock_on)," "    .enable(1'b1),"
+lane_files="$rtl/qf_engine.sv $out/qf_engine_lane_mutant.sv $rtl/clock_gate.sv $icg $formal/engine_lane_pair.sv"
+engine="abc &get; &lcorr; &put; pdr" undriven=zero top=engine_lane_gate \
+  registers="check engine_lane_pair lane" \
+  prove engine_lane_registers mixed $lane_files $formal/engine_lane_gate.sv
+engine="smtbmc yices" depth=3 undriven=zero registers="share engine_lane_pair lane" \
+  prove engine_lane_gate mixed $lane_files $formal/engine_lane_gate.sv
 
-# top level: the assumption of engine_wide_shadow, in a bounded run of 18 clk cycles from a core reset
+# select_unit: res_re and res_im matter only under res_valid
+engine="abc scorr; pdr" undriven=zero \
+  prove select_results slang $rtl/select_unit.sv $rtl/clock_gate.sv $icg $formal/select_results.sv
+
+# top level: res_re and res_im run from the engine to the select unit and nowhere else
+if [ -z "$only" ] || [ "$only" = result_fanout ]; then
+  yosys -q -l "$out/result_fanout.log" -p "
+    read_slang $(ls $rtl/*.sv | tr '\n' ' ') $root/models/fakeregfile_128x64.v $icg --top winchcombe \
+      --blackboxed-module qf_engine --blackboxed-module select_unit
+    hierarchy -top winchcombe
+    proc
+    opt_clean -purge
+    select -set results c:u_engine %co1:+[res_re,res_im] w:* %i
+    select -assert-count 2 @results
+    select -assert-none @results x:* %i
+    select -assert-count 1 @results %ci1 @results %d
+    select -assert-count 1 @results %ci1 @results %d c:u_engine %i
+    select -assert-count 1 @results %co1 @results %d
+    select -assert-count 1 @results %co1 @results %d c:u_select %i" > /dev/null 2>&1 \
+    || fail "result_fanout: see $out/result_fanout.log"
+  echo "formal: PASS result_fanout"
+fi
+
+# qf_engine: wideband valid pipeline without its reset, beside the unmutated engine. The first proof
+# shows that the registers outside its cone agree, and the second then shares them.
+mutate rtl/qf_engine.sv qf_engine "$out/qf_engine_wide_mutant.sv" \
+"    if (!rst_n) begin
+      w_valid <= '0;
+      w6_last <= 1'b0;
+    end else begin
+      w_valid <= {w_valid[4:1], wide_issue};
+      w6_last <= w_valid[5] && w_last[5];
+    end" \
+"    w_valid <= {w_valid[4:1], wide_issue};
+    if (!rst_n) begin
+      w6_last <= 1'b0;
+    end else begin
+      w6_last <= w_valid[5] && w_last[5];
+    end"
+wide_files="$rtl/qf_engine.sv $out/qf_engine_wide_mutant.sv $rtl/clock_gate.sv $icg $formal/engine_wide_valid.sv"
+engine="abc &get; &scorr; &put; pdr" undriven=zero top=engine_wide_valid \
+  registers="check engine_wide_valid wide" prove engine_wide_registers slang $wide_files
+undriven=zero registers="share engine_wide_valid wide" prove engine_wide_valid slang $wide_files
+
+# top level: the assumption of engine_wide_valid, by induction over 12 clk cycles
 if [ -z "$only" ] || [ "$only" = core_start ]; then
   {
     echo "[options]"
-    echo "mode bmc"
-    echo "depth 36"
+    echo "mode prove"
+    echo "depth 24"
     echo "multiclock on"
     echo
     echo "[engines]"
