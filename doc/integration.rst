@@ -153,6 +153,12 @@ the same way, with ``mean_clock_arrival`` on the functional SDC in an OpenROAD s
 only the typical corner's libraries and the final SPEF. It reads 251.8 ps for ``clk`` in revision B.
 Revision B keeps the clock tree of revision A, so its insertion delays are the same within 0.1 ps.
 
+The release 1.0.1 run at 26b795e built revision A alone (its revision B ECO stopped). Its hand-off
+SDCs give mean arrivals of 336.1 ps at SS and 201.1 ps at FF for ``clk`` and 92.8 and 55.3 ps for
+``ring_clk``, and name ``u_engine.pair_re[0][15]/CLK`` (``u_select.part_high[23]/CLK`` in scan
+shift) and ``u_ring_node.scratch_q[13]/CLK`` as reference registers. The TT means were not taken on
+that build.
+
 The port budgets count from these mean arrivals, as the sign-off SDCs state with ``at_mean_arrival``
 and the hand-off SDCs with ``-reference_pin`` on the register named above. The sign-off SDC takes
 the register nearest the mean in each revision, and for ``clk`` in functional mode revision B's pick

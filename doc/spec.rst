@@ -821,7 +821,10 @@ Floorplan
 Size
 ----
 
-The outline is derived from the synthesised netlist. The area to place is the cells, with every flop
+The outline was derived once from the frozen netlist (see RTL freeze below), and the floorplan script
+states the result as fixed figures, so that a later netlist change cannot move it. The script reports
+the utilization of the netlist that it is given, and the plan check holds it near 56%. The derivation
+follows. The area to place is the cells, with every flop
 counted at the area of the ``SDFH`` scan flop that replaces it, plus the twenty SRAMs at 8.36 x 33.6 um
 (280.9 um2) each. The core is sized for 56% utilization of that area. It is a whole number of rows
 (0.27 um) high and a whole number of sites (0.054 um) wide, and the die is an exact 2:1 rectangle,

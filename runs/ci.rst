@@ -62,6 +62,13 @@ At b230064, with the release run's records, it passed again in 718 s on an
 otherwise idle machine (``PASS  mutants      2 of 2 items passed, 388 s``,
 ``ci exit 0 after 718 s``).
 
+At 26b795e, the release 1.0.1 commit, it passed in 890 s with an empty
+``HOME``, beside the release run's synthesis and placement
+(``ci exit 0 after 890 s``). Its plan check read the stated outline::
+
+   PASS floorplan states the frozen core of 466 rows and 4740 sites: set to 466 rows and 4740 sites
+   PASS outline as frozen: die 260.280 x 130.140 um, core 255.960 x 125.820 um: die 260.280 x 130.140 um, core 255.960 x 125.820 um
+
 An earlier run of the same split, before the function checks and the flow
 ran side by side, gave these parts (seconds, on a machine under a load of 13
 to 16):

@@ -87,3 +87,31 @@ plan check                        ``PLAN_REVISION=c``                          `
 ``tests/scan/scan_flush.sh``      revision B's netlist with the SI pin of      chain 3 FAIL, 321 of 642 bits wrong, the
                                   chain 3's flop 100 on chain 9's scan net     other 15 pass
 ================================  ===========================================  ==========================================
+
+Release 1.0.1
+-------------
+
+The checks added for release 1.0.1 were each run once on a bad input, from
+release 1.0's build of c3ecd19:
+
+================================  ===========================================  ==========================================
+check                             bad input                                    what it printed
+================================  ===========================================  ==========================================
+``tests/parasitics/spef_read.sh`` ``6_eco.spef``, whose nets predate the       ``FAIL: 51366 warnings reading
+                                  final renaming, against ``7_finish.v``       .../6_eco.spef, first: Warning 1652:
+                                                                               ... pin scan_en_leaf_113:219 not
+                                                                               found`` and exit 1
+plan check, outline               ``flow/floorplan.tcl`` with 467 rows         ``FAIL floorplan states the frozen core
+                                                                               of 466 rows and 4740 sites: set to 467
+                                                                               rows and 4740 sites``
+``flow/handoff_sdc.tcl``          revision A's functional hand-off SDC with    ``u_ingress.ce_ready_q$_SDFF_PN0_/CLK is
+                                  its ``clk`` register changed to              33.17 ps off the mean arrival of clk at
+                                  ``u_ingress.ce_ready_q``, as revision B's    slow, and -0.05 ps in ...`` and exit 1
+                                  reference
+``tests/views/compare_views.sh``  release 1.0's views of both revisions        384 of 384 rows failed (views.rst)
+================================  ===========================================  ==========================================
+
+The same spef_read.sh passed on the final SPEF of each revision of that
+build (103,057 nets, no warning, 714 drivers without a load: 712 clock tree
+dummy loads and the placement buffers ``place11960`` and ``place12082``,
+whose outputs drive nothing).

@@ -252,8 +252,7 @@ signoff``) holds the SDC's ``ce_`` and ``rpt_`` maximum delays to 490 and
 Not done
 --------
 
-- The plan check (``flow/check_plan.py``) is written for revision A's pin
-  sides and was not run on revision B. The scan flush, SLVT share and
-  four-state run were not repeated on it either. Its netlist is proved
-  equivalent to revision A's, the frozen check found no logic change, and
-  no cell changed master.
+- In the release run the plan check, scan flush, SLVT share and four-state
+  run were not repeated on revision B. ``make revb-checks``, added later,
+  ran the first three on this database and passed (own_checks.rst). The
+  four-state run, which simulates the RTL, was not repeated.

@@ -11,8 +11,8 @@ revision A's finished database.
 
 ![routed block, revision A](runs/route.png)
 
-Revision B's routed block, with the `ce_` pins at the north-west corner, is in
-[runs/route_revb.png](runs/route_revb.png).
+The picture is revision A's block from the release 1.0.1 run. Revision B's routed block from release
+1.0, with the `ce_` pins at the north-west corner, is in [runs/route_revb.png](runs/route_revb.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip integration notes are in
@@ -21,88 +21,124 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Targets and results
 
 Every figure below is from one run, `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of commit c3ecd19 with an empty build folder (runs/release_1.rst). It built revision A from the RTL to
-GDS, its views and own checks, then revision B from revision A's database, its views and checks, and
-ran the sign-off command on each. Revision A's sign-off run printed `SIGNOFF PASS winchcombe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` and revision B's `SIGNOFF PASS winchcombe_revb: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`, so both revisions are signed off. The run took 4 hours 25 minutes. runs/signoff.csv holds both revisions' recorded
-figures.
+of commit 26b795e with an empty build folder (runs/release_1_0_1.rst). It built revision A from the
+RTL to GDS, its views and own checks, then revision B from revision A's database, its views and
+checks, and ran the sign-off command on each. Revision A's sign-off run printed `SIGNOFF PASS
+winchcombe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
+Revision B's ECO stopped in that run with a crash of OpenROAD, so revision B was not built and the
+make run exited with status 2 after 3 hours 41 minutes. The revision B column therefore gives the
+figures of release 1.0, from the same command at c3ecd19 (runs/release_1.rst), where revision B
+printed `SIGNOFF PASS winchcombe_revb: 28 passed` on a revision A database of that run. Its scan
+flush and region density come from `make revb-checks` on that database. runs/signoff.csv holds the
+recorded figures, revision A's from release 1.0.1, and runs/release_1_0_1.rst sets them beside
+release 1.0's.
 
 | target (statement of work) | revision A | revision B | from |
 |---|---|---|---|
-| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup met, WNS +18.9 ps, extracted | met, WNS +18.9 ps on the same path; `ce_` paths +23.7 ps in the flow | `signoff run`, slack |
-| hold at every corner, uncertainty 8 ps | met: +3.7 ps at FF (func, from `ce_data[3]`), +3.9 ps at FF (shift), +9.9 ps at TT, +13.1 ps at SS | met: +5.4 ps at FF (func), +4.3 ps at FF (shift), +10.2 ps at TT, +13.1 ps at SS | `signoff run`, slack |
-| scan shift at 10 ns | setup +734.5 ps, hold met at every corner | setup +736.0 ps, hold met at every corner | `signoff run`, slack (mode shift) |
-| Liberty slew, capacitance and fanout limits | met; worst slew 266.3 ps at SS against 320 ps | met; worst slew 258.3 ps at SS | `signoff run`, electrical |
+| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup met, WNS +17.0 ps, extracted | met, WNS +18.9 ps; `ce_` paths +23.7 ps in the flow | `signoff run`, slack |
+| hold at every corner, uncertainty 8 ps | met: +5.3 ps at FF (func and shift, a register to a scan input), +14.6 ps at the inputs at FF, +9.7 ps at TT, +13.7 ps at SS | met: +5.4 ps at FF (func), +4.3 ps at FF (shift), +10.2 ps at TT, +13.1 ps at SS | `signoff run`, slack |
+| scan shift at 10 ns | setup +674.5 ps, hold met at every corner | setup +736.0 ps, hold met at every corner | `signoff run`, slack (mode shift) |
+| Liberty slew, capacitance and fanout limits | met; worst slew 257.9 ps at SS against 320 ps | met; worst slew 258.3 ps at SS | `signoff run`, electrical |
 | at most 134 cycles per vector (same subband) | 134 | 134 (same RTL) | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | 15,871 (same RTL) | testbench workload run, `FIGURE report_cycles` |
-| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised at 3 lanes, 100,983 in the final core | the same cells, none added | runs/synth_lanes.rst, `make final-checks` |
-| SLVT at most 32% of cells | 16.7% of the final core cells | the same (no cell resized) | `make final-checks` |
+| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised at 3 lanes, 101,167 in the final core | the same cells, none added | runs/synth_lanes.rst, `make final-checks` |
+| SLVT at most 32% of cells | 17.1% of the final core cells | 16.7% | `make final-checks` |
 | 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die (33,873 um2), 255.960 x 125.820 um core, 55.98% | the same outline | `make final-checks` (plan check), `signoff run` frozen |
-| no region over 65% cell density | 56.7% highest (gap band) | not run (181 cells moved into the top row) | `make final-checks` (plan check) |
+| no region over 65% cell density | 56.7% highest (gap band) | 59.8% highest (band east), fill left out, by `make revb-checks` | `make final-checks` (plan check) |
 | signal routing M1 to M7 | M2 to M7, no overflow, no router fault, no DRC marker outside the kit's stock classes | the same, with 544 nets rerouted by the ECO | `signoff run`, routing and drc |
 | static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV), 1.70% on VSS (11.9 mV); 149.95 mW, SRAMs from their typical Liberty | 1.63% on VDD, 1.70% on VSS; 149.95 mW | `signoff run`, power and ir |
 | pins by interface | `ce_` west, `rpt_` east, ring and scan south | `ce_` on the north edge, x 2.172 to 19.452 um, in the same order; all other pins unchanged | plan check (A), `signoff run` frozen (B) |
 | I/O budgets: A 377, 358 and 1,600 ps; B 490, 453 and 1,600 ps | met; the sign-off SDC states them and the sdc and clocks checks pass | met; its SDC states them and `make revb-budgets` holds it to them, while the sign-off sdc check holds these ports to revision A's budgets (open, below) | `signoff run`, sdc; `make revb-budgets` |
-| full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops, all flushed on the final netlist | not flushed; equiv proves its netlist equal to revision A's, and frozen finds no logic change | `make final-checks`; `signoff run` equiv |
+| full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops, all flushed on the final netlist | all sixteen flushed on its final netlist by `make revb-checks`; equiv proves its netlist equal to revision A's | `make final-checks`; `signoff run` equiv |
 | function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv, crossings and LVS pass | the same checks pass, and equiv proves it equal to revision A's netlist | `signoff run` |
 | revision B: at most 1,500 cells added, resized or moved | | 181: 0 added, 0 resized, 181 moved | `signoff run`, goals |
 | revision B: clock tree, logic, outline and other pins frozen | | no change outside the 181 excepted `ce_` pins | `signoff run`, frozen |
 | revision B: every flop at revision A's place and master | | 8,819 registers, none changed | `make check-flops` |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit c3ecd19, the commit that the release run above built from a clean clone. The
-commits after it change only documents, run records, the recorded figures and own scripts that
-`make signoff` does not run (the formal proofs, the view comparison and `flow/hold_classes.py`), so
-`make -k -j3 signoff` from a clean clone of any later commit rebuilds the same stages.
+Release 1.0.1 was to be commit 26b795e, and it is complete for revision A only. The release run
+built revision A from a clean clone and signed it off, but revision B's ECO stopped with a crash of
+OpenROAD (runs/release_1_0_1.rst), so revision B was not built and its sign-off run did not start.
+Release 1.0 (c3ecd19, runs/release_1.rst) is still the last release in which both revisions are
+signed off. Commit 26b795e keeps the RTL of 5bb8023 and changes the hand-off and the flow:
 
-`signoff run --release` was run on both configurations, on the release run's build folder, from
-clones of c3ecd19:
+- Each corner has a late and an early Liberty view with the sign-off derate in the arcs, and
+  `make compare-views` and `make revb-compare-views` hold them to flat timing within 1 ps (runs/views.rst).
+- The scan enable and clock balance nets are named apart from their buffers, so no stage misreads
+  the flow's SPEF, and `make spef-read` and `make revb-spef-read` read each hand-off SPEF into its
+  netlist.
+- `flow/floorplan.tcl` states the frozen outline, and the plan check holds it.
+- The flow SDC lowers the minimum input delays by 11 ps on `clk` and 4 ps on `ring_clk`, the early
+  derate of the reference register's arrival that the flow's timer leaves out.
+- `make revb-checks` runs the scan flush, SLVT share and plan check on revision B.
+- Revision B's hand-off SDCs name revision A's reference registers.
 
-| configuration | release run |
-|---|---|
-| `signoff/winchcombe.toml` | `SIGNOFF PASS winchcombe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`; its record check compared the figures with runs/signoff.csv of c3ecd19, which held those of ff86ee0, and all 17 lay within the bounds |
-| `signoff/winchcombe_revb.toml` | `SIGNOFF PASS winchcombe_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`, run after the make run had recorded revision B's figures, so its record check compared with them (18 of 18 within the bounds) |
+`signoff run --release` on revision A, on the release run's build folder from another clone of
+26b795e, printed `SIGNOFF PASS winchcombe: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults`. Its record check compared the figures with release 1.0's, as committed at 26b795e,
+and all 17 lay within the bounds. No release run of revision B was made.
 
-The hand-off views of both revisions are built by `make views` and `make revb-views` into
-`build/flow/views/` and `build/flow/revb/views/`: GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT
-and FF (one corner a session, without chip-side driver or load), a standalone SDC per mode and the
-pin table. doc/integration.rst says how to use them and what they leave out.
+The crash came from the resizer's first move in `eco/revb.tcl`, which calls back into a global
+router that the session had not yet run. The script now routes the block globally before its repair.
+That fix is in a commit after 26b795e, so it is not part of this release. A trial of the fixed script
+on the release run's revision A database finished, with one cell swapped, 181 moved and the flop
+check passing, but revision B's views, own checks and sign-off run were not run on it.
 
 ## What is closed and what is open
 
-Closed: both revisions, signed off by the release run above; the specification, interface, review
-and integration documents; the bit-exact reference model with its generated cases; the RTL at
-`ENGINE_LANES` = 3, frozen at commit 5bb8023; the testbench, whose twelve runs pass; constraints for
-both modes; every stage from synthesis to GDS with the post-route ECO stage; revision B's ECO script;
-the hand-off views of both revisions; the formal script on the four surviving mutants, whose seven proofs pass; and CI in 12 minutes
-(718 s at b230064, runs/ci.rst).
+Closed: revision A, signed off by the release 1.0.1 run, and revision B, signed off by the release
+1.0 run; the specification, interface, review and integration documents; the bit-exact reference
+model with its generated cases; the RTL at `ENGINE_LANES` = 3, frozen at commit 5bb8023; the
+testbench, whose twelve runs pass; constraints for both modes; every stage from synthesis to GDS with
+the post-route ECO stage; the hand-off views, late and early, held to flat timing within 1 ps
+(revision A's in the release 1.0.1 run, and revision B's built from release 1.0's database); a
+flow whose stages read their own SPEF without a warning; the formal proofs on the surviving mutants,
+of which the lane clock gate mutant (8) is now proved equivalent outright; and CI in 15 minutes (890
+s at 26b795e, runs/ci.rst).
 
 Open:
 
+- Revision B is not built by the release 1.0.1 flow: its ECO stops with an OpenROAD crash whenever
+  its repair has a move to make (runs/release_1_0_1.rst). The fix is committed after the release commit and has been tried through the ECO stage only. Revision B's own checks
+  (`make revb-checks`) and view comparison were run on release 1.0's revision B database only, where
+  they passed (runs/own_checks.rst, runs/views.rst).
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
   (377 and 358 ps) and does not apply revision B's entries of 490 and 453 ps. A layout run with
   480 ps on the `ce_` inputs passed its sdc check (runs/revb.rst). This stands as a `tool:` row in
   `signoff/pending`, and `tests/budget/revb_budgets.sh` (`make revb-budgets`) holds revision B's
-  SDC to its budgets in its place. It fails on the 480 ps copy.
-- The Liberty views read optimistic against flat timing: by the 5% derate on register paths (5 to
-  37 ps), and by 78 to 215 ps for hold at the four handshake outputs, whose minimum clock-to-output
-  arc follows the late reset path (runs/views.rst). The integration notes tell the chip to derate
-  the arcs and check those outputs flat.
-- The routed gated clock branches lie within +26.3 ps of the free branch, 1.3 ps outside the 25 ps
-  that the route and ECO reports are held to (runs/release_1.rst). The sign-off clocks check passes.
-- The plan check, scan flush, SLVT count and four-state run were not repeated on revision B. Its
-  netlist is proved equivalent to revision A's and no cell changed master.
+  SDC to its budgets in its place. It fails on the 480 ps copy. Revision B's sign-off run did not
+  start in the release 1.0.1 run. `signoff run signoff/winchcombe_revb.toml --only sdc` with signoff
+  1.6d on release 1.0's revision B passed 21 of 21 items, but 490 ps meets both budgets and its items
+  do not name the budget compared, so the row stays.
+- The gated clock branches are balanced within 15 ps at the clock tree stage, but the stage's own
+  repair afterwards moves the `u_ingress.u_beat_gate` branch later (+3.4 to +14.7 ps in this run,
+  +21.2 ps in release 1.0). After routing it lay +18.1 ps from the free branch, inside the 25 ps that
+  the route and ECO reports are held to, where release 1.0's lay +26.3 ps. A second balance after the
+  repair would close it at the cause, but moving a late gate up the tree takes 30 to 40 ps off the
+  `ce_` capture clock, which revision B's `ce_` setup margin cannot take, so it is not done.
+- A clean rebuild does not repeat the routed block exactly. `flow/stitch.tcl` deletes the tie cells of
+  the scan outputs in an order taken from sorting object handles, which follows memory addresses, and
+  the database hands the freed ids to the `ce_data` input buffers and port nets in that order. The
+  global router then finds other guides for a few `ce_` nets, repair at global route spreads that to
+  about 350 nets, and the detailed router starts from other guides (runs/release_1_0_1.rst). Sorting
+  the nets by name is the fix, and it is not in release 1.0.1. Hold at the inputs is repaired with the
+  margin above instead, so that a rebuild still passes.
+- The early Liberty views keep `write_timing_model`'s output transitions, which come from the latest
+  arrival.
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
-- DRC is judged on the windows that the command samples (76 of 378), and the SRAM is a black box to
-  DRC and LVS, since the kit has no layout for it. Its power and timing rest on a typical-only model,
-  so those figures are estimates.
-- Mutants 6, 8, 93 and 102 survive the testbench. `tests/formal/mutant_proofs.sh` proves 93 and 102's
-  wideband steps and reduces 6 and 8 to proved lemmas with one step read from the RTL. Its
-  `core_start` step is a bounded run of 18 clock cycles (tests/formal/README.rst).
-- The route and ECO stages print 1,001 STA-1652 warnings on reading their own SPEF, where nodes of
-  the scan enable branch nets are taken for pins of the buffers of the same name. Sign-off extracts
-  its own parasitics and found every net annotated.
-- `make -k -j3 signoff` takes about 4.5 hours on this 15-core machine.
+- DRC is judged on the windows that the command samples, and the SRAM is a black box to DRC and LVS,
+  since the kit has no layout for it. Its power and timing rest on a typical-only model, so those
+  figures are estimates.
+- Mutants 6, 8, 93 and 102 survive the testbench, since none changes a port. `tests/formal/mutant_proofs.sh`
+  passes all 13 of its checks (1,024 s, tests/formal/README.rst). Mutant 102's proof still takes three
+  facts from the RTL: the accumulation never reads the wideband set, the bank array lets an
+  accumulation write win over an engine write in the same cycle, and a macro ignores its write
+  address and data while its write enable is low. Mutant 6's proof takes the macro's read and write
+  behaviour from its model. `core_start` is now a k-induction over 12 cycles, not a bounded run.
+- Sign-off's equivalence check compares the revisions with `scan_en` and `test_mode` at 0 and leaves
+  the scan outputs out. Revision B's chains are covered by the scan flush of its own netlist instead.
+- `make -k -j3 signoff` took 3 hours 41 minutes at 26b795e without revision B, and 4 hours 25 minutes at c3ecd19 with it, on this 15-core machine.
 
 ## Building and testing
 
@@ -120,14 +156,16 @@ Only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they 
 | `make route` | clock tree and routing after placement (not part of `make test`) |
 | `make eco` | post-route repair on extracted parasitics, rerouting only the nets it touches (`flow/eco.tcl`) |
 | `make finish` | fill, final database, DEF, netlist, abstract LEF and GDS (`flow/stream.py`) |
-| `make views` | revision A's hand-off views: Liberty at SS, TT and FF (one corner a session, no chip-side driver or load), SPEF, a standalone SDC per mode, pin table, GDS, LEF and netlist |
+| `make views` | revision A's hand-off views: a late and an early Liberty view at each of SS, TT and FF with the sign-off derate in the arcs (one corner a session, no chip-side driver or load), SPEF, a standalone SDC per mode, pin table, GDS, LEF and netlist |
+| `make compare-views` | port slacks of the views against flat timing of the netlist and SPEF at every corner, failing on 1 ps of optimism (`tests/views/compare_views.sh`); `make revb-compare-views` for revision B |
+| `make spef-read` | reads the hand-off SPEF into the hand-off netlist and fails on a warning or an unannotated loaded net, and on a stage log with STA-1652 (`tests/parasitics/spef_read.sh`); `make revb-spef-read` for revision B |
 | `make revb` | revision B: `eco/revb.tcl` on revision A's finished database, into `build/flow/revb/` |
 | `make revb-views` | the same views of revision B |
 | `make check-flops` | every register of revision B at revision A's place and master (`flow/check_flops.py`) |
 | `make revb-budgets` | revision B's SDC against its port budgets of 490 and 453 ps (`tests/budget/revb_budgets.sh`) |
+| `make revb-checks` | own checks on revision B's finished block: scan flush, SLVT share, plan check with its pin sides |
 | `tests/flops/moved_flop.sh` | moves one register and resizes another in a copy, and expects the flop check to fail |
-| `tests/views/compare_views.sh` | port slacks from the Liberty views against flat timing of the netlist and SPEF |
-| `make -k -j3 signoff` | both revisions: revision A's finished block, views and `make final-checks`, then its `signoff run`; then revision B's database, views, flop and budget checks and its `signoff run` (`signoff-a`, `signoff-b`) |
+| `make -k -j3 signoff` | both revisions: revision A's finished block and its `signoff run`, with its views, view comparison, SPEF read and `make final-checks` beside it; then revision B's database and its `signoff run`, with its views, view comparison, SPEF read, flop, budget and own checks (`signoff-a`, `signoff-b`) |
 | `make final-checks` | own checks on the finished block: scan flush, SLVT share, four-state run, plan check |
 | `make feed-points` | regenerates `signoff/feed_points.toml`, the IR run's supply sources |
 | `make route-image` | picture of the routed block |
@@ -155,7 +193,7 @@ Only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they 
 | `sdc/` | constraints: `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the view scripts and the own checks |
 | `eco/` | revision B's ECO script and its SPEF merge |
-| `tests/` | own checks and their failing cases: scan flush, four-state run, formal proofs, flop check, budget check, view comparison |
+| `tests/` | own checks and their failing cases: scan flush, four-state run, formal proofs, flop check, budget check, view comparison, SPEF read |
 | `signoff/` | sign-off configuration, the specification's locked limits, the IR feed points (generated) and the open misses (`pending`) |
 | `runs/` | run table, run records, recorded sign-off figures and the layout pictures |
 | `doc/` | specification, interface, integration notes and review |
