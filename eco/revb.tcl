@@ -258,7 +258,15 @@ elapsed moved_parasitics
 
 # Repair
 # Slew first, then setup to 10 ps and hold to 5 ps at both corners.
-# Buffers are never removed, so every cell of revision A stays.
+# Buffers are never removed, so every cell of revision A stays. Every
+# resizer move calls the global router back, and with no global route in
+# the session that callback stopped the ECO (signal 11 in addDirtyNet), so
+# the block is routed globally first. On the routed block only the nets
+# without wires get guides, and the global route below replaces them.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+global_route -allow_congestion
+elapsed repair_global_route
 repair_design -slew_margin 10
 elapsed repair_design
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
