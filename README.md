@@ -20,10 +20,9 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Every figure below is from one run, `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of commit 26b795e with an empty build folder (runs/release_1_0_1.rst). It built revision A from the
-RTL to GDS, its views and own checks, then revision B from revision A's database, its views and
-checks, and ran the sign-off command on each. Revision A's sign-off run printed `SIGNOFF PASS
+Revision A's figures below are from one run, `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 26b795e with an empty build folder (runs/release_1_0_1.rst). It built revision A from
+the RTL to GDS, with its views and own checks, and ran the sign-off command on it. Revision A's sign-off run printed `SIGNOFF PASS
 winchcombe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
 Revision B's ECO stopped in that run with a crash of OpenROAD, so revision B was not built and the
 make run exited with status 2 after 3 hours 41 minutes. The revision B column therefore gives the
@@ -100,8 +99,8 @@ s at 26b795e, runs/ci.rst).
 Open:
 
 - Revision B is not built by the release 1.0.1 flow: its ECO stops with an OpenROAD crash whenever
-  its repair has a move to make (runs/release_1_0_1.rst). The fix is committed after the release commit and has been tried through the ECO stage only. Revision B's own checks
-  (`make revb-checks`) and view comparison were run on release 1.0's revision B database only, where
+  its repair has a move to make (runs/release_1_0_1.rst). The fix is committed after the release commit and has been tried through
+  the ECO stage only. Revision B's own checks (`make revb-checks`) and view comparison were run on release 1.0's revision B database only, where
   they passed (runs/own_checks.rst, runs/views.rst).
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
   (377 and 358 ps) and does not apply revision B's entries of 490 and 453 ps. A layout run with
@@ -116,7 +115,8 @@ Open:
   +21.2 ps in release 1.0). After routing it lay +18.1 ps from the free branch, inside the 25 ps that
   the route and ECO reports are held to, where release 1.0's lay +26.3 ps. A second balance after the
   repair would close it at the cause, but moving a late gate up the tree takes 30 to 40 ps off the
-  `ce_` capture clock, which revision B's `ce_` setup margin cannot take, so it is not done.
+  `ce_` capture clock, more than revision B's `ce_` setup slack in the flow (+23.7 ps in release 1.0,
+  +10.1 ps in the trial of the fixed ECO), so it is not done.
 - A clean rebuild does not repeat the routed block exactly. `flow/stitch.tcl` deletes the tie cells of
   the scan outputs in an order taken from sorting object handles, which follows memory addresses, and
   the database hands the freed ids to the `ce_data` input buffers and port nets in that order. The
