@@ -185,7 +185,11 @@ revision A database, outside the release run, finished in 36 minutes::
 
 The repair made one threshold-voltage swap (+1.7 to +11.9 ps), and the
 detailed router went from 1,681 violations after its first pass to none.
-Revision B's views, own checks and full sign-off run were not
+``signoff run signoff/winchcombe_revb.toml --only frozen,goals,equiv`` on
+the trial passed equiv (6 of 6) and frozen (7 of 7), and gave
+``eco_cells=182`` against at most 1,500. Its goals check passed 1 of 4
+items, since the other three goals read figures of checks that ``--only``
+left out. Revision B's views, own checks and full sign-off run were not
 run on the trial. The fix needs a new clean run of both revisions.
 
 Release 1.0 and 1.0.1

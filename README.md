@@ -81,8 +81,9 @@ and all 17 lay within the bounds. No release run of revision B was made.
 The crash came from the resizer's first move in `eco/revb.tcl`, which calls back into a global
 router that the session had not yet run. The script now routes the block globally before its repair.
 That fix is in a commit after 26b795e, so it is not part of this release. A trial of the fixed script
-on the release run's revision A database finished, with one cell swapped, 181 moved and the flop
-check passing, but revision B's views, own checks and sign-off run were not run on it.
+on the release run's revision A database finished, with one cell swapped and 181 moved. The flop
+check and the sign-off command's equiv and frozen checks passed on it, but revision B's views, own
+checks and full sign-off run were not run on it.
 
 ## What is closed and what is open
 
