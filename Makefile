@@ -191,6 +191,7 @@ ci-function:
 # check takes one thread.
 ci-checks:
 	PLACE_STOP=global $(MAKE) $(CI_FLOW) -j 2 THREADS=6 check early
+	CASES_DIR=$(CI_DIR)/check_loads_cases tests/netlist/cases.sh
 
 test:
 	$(MAKE) -j 2 ci-place ci-function
@@ -210,6 +211,7 @@ final-checks: $(FLOW_DIR)/7_finish.odb
 	$(OPENROAD) -python -exit flow/check_plan.py $(FLOW_DIR) > $(LOG_DIR)/check_plan.log 2>&1 || \
 	  { tail -n 40 $(LOG_DIR)/check_plan.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/check_plan.log
+	tests/netlist/check_loads.sh $(FLOW_DIR)/7_finish.v $(LOG_DIR)/check_loads.log
 
 # Hand-off SPEF of each revision against its hand-off netlist, and no stage
 # that misread the flow's own SPEF
@@ -285,6 +287,7 @@ revb-checks: $(REVB_DIR)/revb.odb | $(LOG_DIR)
 	PLAN_REVISION=b $(OPENROAD) -python -exit flow/check_plan.py $(FLOW_DIR) $< > $(LOG_DIR)/check_plan_revb.log 2>&1 || \
 	  { tail -n 40 $(LOG_DIR)/check_plan_revb.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/check_plan_revb.log
+	tests/netlist/check_loads.sh $(REVB_DIR)/revb.v $(LOG_DIR)/check_loads_revb.log
 
 # Revision B's port budgets in its SDC, which the sign-off command holds to
 # revision A's locked ones

@@ -168,6 +168,14 @@ lies more than 1 ps from the mean at SS or FF. In the release run's databases th
 registers lie within 0.1 ps of the mean in both revisions. The shift mode's ``clk`` register, which
 the sign-off SDC picks in both, lies 0.6 ps from it.
 
+The netlist holds 712 inverters and buffers named ``clkload<N>`` whose outputs are left open. They
+are the clock tree builder's dummy loads: each hangs on a clock net of the tree (``clknet_*``) and
+adds input capacitance where a buffer drives less load than its siblings, so that sibling branches
+see similar loads and delays. They carry no signal, and the chip's tools should not remove them:
+taking one out changes the block's clock arrivals from those its views and SDCs give. No other cell
+of the block has outputs that drive nothing, which ``tests/netlist/check_loads.sh`` holds on each
+revision's netlist in ``make signoff`` (the count is from the release 1.0.1 run at 26b795e).
+
 Both clocks enter on the south edge and are buffered inside the block. The SRAM clock pins are on an
 early branch of ``clk``, so the insertion delay to the SRAMs is shorter than to the flops. The core
 and ring clocks are asynchronous to each other, and every crossing between them is synchronized

@@ -142,13 +142,13 @@ set port_registers {}
 foreach path [find_timing_paths -through [get_ports ce_*] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
   foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
     if {![get_property $pin is_port]} {
-      lappend port_registers [get_cells -of_objects $pin]
+      lappend port_registers [get_full_name [get_cells -of_objects $pin]]
     }
   }
 }
 set register_x {}
-foreach cell [lsort -unique $port_registers] {
-  set box [[sta::sta_to_db_inst $cell] getBBox]
+foreach name [lsort -unique $port_registers] {
+  set box [[$block findInst $name] getBBox]
   lappend register_x [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set register_centre [expr {round([mean $register_x])}]
@@ -254,6 +254,9 @@ read_spef -corner fast $base.merged.spef
 file delete $base.estimate_slow.spef $base.estimate_fast.spef $base.merged.spef
 set moved_lines [slack_lines moved]
 puts [join $moved_lines \n]
+# Worst ce_ setup paths at SS after the pin move, before the repair
+report_checks -through [get_ports ce_*] -path_delay max -corner slow -group_path_count 5 \
+  -fields {slew cap fanout} -digits 1 > $report_dir/revb_ce_setup_moved.rpt
 elapsed moved_parasitics
 
 # Repair
@@ -277,6 +280,9 @@ legalize
 check_placement -verbose
 set repaired_lines [slack_lines repaired]
 puts [join $repaired_lines \n]
+# The same after the repair, before the nets are routed again
+report_checks -through [get_ports ce_*] -path_delay max -corner slow -group_path_count 5 \
+  -fields {slew cap fanout} -digits 1 > $report_dir/revb_ce_setup_repaired.rpt
 
 # Cells touched
 set added {}

@@ -111,6 +111,7 @@ if {$largest > 1.1 * $smallest} {
 # Connections
 # SDFH has only QN, so each hop inverts the shifted data.
 set tie_nets {}
+set old_scan_nets {}
 dict for {chain flops} $chains {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
@@ -120,20 +121,28 @@ dict for {chain flops} $chains {
   foreach flop $flops {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      lappend old_scan_nets [[$scan_input getNet] getName]
+    }
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
   set scan_output [$block findBTerm "scan_out\[$chain\]"]
   if {[$scan_output getNet] ne "NULL"} {
-    lappend tie_nets [$scan_output getNet]
+    lappend tie_nets [[$scan_output getNet] getName]
     $scan_output disconnect
   }
   $scan_output connect $previous
 }
 
 # Tie cells that drove only the scan outputs
-foreach net [lsort -unique $tie_nets] {
+# Objects are taken in name order. Deleted ids are handed out again last in,
+# first out, so an order that follows object handles (memory addresses) gave
+# the port buffers that the placement stage adds other ids from one build to
+# the next, and the global router then other guides.
+foreach name [lsort -unique $tie_nets] {
+  set net [$block findNet $name]
   if {[llength [$net getBTerms]] > 0} {
     continue
   }
@@ -150,6 +159,57 @@ foreach net [lsort -unique $tie_nets] {
     odb::dbNet_destroy $net
   }
 }
+
+# Buffers left driving nothing
+# Timing-driven global placement buffers the flops' own QN nets, which still
+# hold each SI pin before stitching. A buffer whose only loads were SI pins
+# drives nothing once the chains are connected, and is removed here with its
+# net, and then any buffer or inverter behind it that is left driving
+# nothing, in name order.
+proc drives_nothing {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+set unloaded_removed 0
+set pending [lsort -unique $old_scan_nets]
+while {[llength $pending] > 0} {
+  set next {}
+  foreach name $pending {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || ![drives_nothing $net]} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr unloaded_removed
+    if {$input_net ne "NULL"} {
+      lappend next [$input_net getName]
+    }
+  }
+  set pending [lsort -unique $next]
+}
+puts "buffers left driving nothing by stitching, removed: $unloaded_removed"
 
 # Chain list
 set chain_file [file dirname $::env(OUT)]/chains.txt

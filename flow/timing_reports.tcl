@@ -37,14 +37,16 @@ proc clock_arrivals {pins} {
   return [list $slow $fast]
 }
 
+# In name order, so that branches, and the sums behind their means, come in
+# the same order in every session.
 proc register_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ne $::macro_name} {
-      lappend pins $pin
+      lappend pins [list [get_full_name $pin] $pin]
     }
   }
-  return $pins
+  return [lmap entry [lsort -index 0 $pins] {lindex $entry 1}]
 }
 
 proc collect_branches {} {

@@ -115,3 +115,38 @@ The same spef_read.sh passed on the final SPEF of each revision of that
 build (103,057 nets, no warning, 714 drivers without a load: 712 clock tree
 dummy loads and the placement buffers ``place11960`` and ``place12082``,
 whose outputs drive nothing).
+
+Cells that drive nothing
+------------------------
+
+``tests/netlist/check_loads.sh`` reads a netlist against the kit's LEFs and
+fails on any cell whose outputs reach no input pin and no port, other than
+the clock tree's dummy loads (``clkload<N>``, an inverter or buffer on one of
+the tree builder's ``clknet_*`` nets or on a net that clocks a register).
+``make final-checks`` runs it on revision A's ``7_finish.v`` and
+``make revb-checks`` on revision B's ``revb.v``; ``make test`` runs it on the
+two cases in ``tests/cases/netlist`` through ``tests/netlist/cases.sh``.
+It was run on these inputs:
+
+==========================================  =============================================================
+input                                       what it printed
+==========================================  =============================================================
+release 1.0.1's ``7_finish.v`` (26b795e)    ``drives nothing: place11960 BUFx2_ASAP7_75t_L``,
+                                            ``drives nothing: place12082 BUFx2_ASAP7_75t_L``,
+                                            ``check-loads: FAIL 102473 cells with outputs, 712 clock-tree
+                                            dummy loads, 2 other cells driving nothing`` and exit 1
+revision B's ``revb.v`` from the trial of   the same two cells and exit 1
+the fixed ECO on that database
+``tests/cases/netlist/dangling.v``          fails on ``clkload1`` (a dummy load's name on a data net) and
+                                            ``place1``, as ``cases.sh`` requires
+``tests/cases/netlist/clean.v``             ``check-loads: PASS 5 cells with outputs, 1 clock-tree dummy
+                                            loads, 0 other cells driving nothing``
+==========================================  =============================================================
+
+The two buffers came from the placement stage. Timing-driven global
+placement buffered the flops' own QN nets, which still held each flop's SI
+pin before stitching; a buffer whose loads were only SI pins drove nothing
+once ``flow/stitch.tcl`` connected the chains. They were already unloaded in
+release 1.0.1's ``4_place.odb`` and stayed so to the end. The stitcher now
+removes such buffers, and any buffer or inverter behind them left driving
+nothing, in name order.
