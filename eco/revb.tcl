@@ -138,17 +138,20 @@ foreach inst [$block getInsts] {
 }
 set strip_x0 [$core xMin]
 
-set port_registers {}
+# The registers on ce_ paths, keyed by name so that they are taken in name
+# order, not in the order of their handles
+set port_registers [dict create]
 foreach path [find_timing_paths -through [get_ports ce_*] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
   foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
     if {![get_property $pin is_port]} {
-      lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+      set cell [get_cells -of_objects $pin]
+      dict set port_registers [get_full_name $cell] $cell
     }
   }
 }
 set register_x {}
-foreach name [lsort -unique $port_registers] {
-  set box [[$block findInst $name] getBBox]
+foreach name [lsort [dict keys $port_registers]] {
+  set box [[sta::sta_to_db_inst [dict get $port_registers $name]] getBBox]
   lappend register_x [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 set register_centre [expr {round([mean $register_x])}]
