@@ -137,6 +137,8 @@ release 1.0.1's ``7_finish.v`` (26b795e)    ``drives nothing: place11960 BUFx2_A
                                             dummy loads, 2 other cells driving nothing`` and exit 1
 revision B's ``revb.v`` from the trial of   the same two cells and exit 1
 the fixed ECO on that database
+revision A's ``7_finish.v`` of the clean     ``check-loads: PASS 102516 cells with outputs, 712 clock-tree
+run at b721f4d (``make final-checks``)      dummy loads, 0 other cells driving nothing``
 ``tests/cases/netlist/dangling.v``          fails on ``clkload1`` (a dummy load's name on a data net) and
                                             ``place1``, as ``cases.sh`` requires
 ``tests/cases/netlist/clean.v``             ``check-loads: PASS 5 cells with outputs, 1 clock-tree dummy

@@ -15,6 +15,88 @@ run from starting, and make still exits non-zero. Nothing was resumed or
 rerun by hand. The release runs of ``signoff run --release`` ran from
 another clone of 26b795e on the same build folder, beside the make run.
 
+The run at b721f4d
+------------------
+
+A second clean run, ``make -k -j3 signoff SIGNOFF_FLAGS=--record`` in a
+fresh clone of b721f4d with an empty build folder, started at 09:39 on
+2026-12-22 on a new machine. b721f4d deletes the stitcher's tie cells and
+nets in name order, removes buffers that stitching leaves driving nothing,
+takes the clock branches of the timing reports in name order, and adds
+``tests/netlist/check_loads.sh`` to ``make final-checks`` and
+``make revb-checks``. Revision A reached GDS at 11:05 (1 hour 26 minutes)
+and its sign-off run printed::
+
+   SIGNOFF PASS winchcombe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +20.65 ps at SS (``u_engine.op_im[2][13]`` to
+``u_engine.slice_im[2][45]``), hold +5.3 ps at FF (func and shift), +10.5
+ps at TT and +13.8 ps at SS, shift setup +688.0 ps, worst slew 257.3 ps
+at SS, IR drop 1.63% and 1.70%, 149.96 mW, 13,343.5 um2 of cells,
+101,210 final cells with 16.9% SLVT (``make final-checks``). The load check
+printed ``check-loads: PASS 102516 cells with outputs, 712 clock-tree dummy
+loads, 0 other cells driving nothing``; the view comparison (384 rows, none
+failed), the SPEF read (103,286 nets) and the rest of ``make final-checks``
+passed. ``signoff run signoff/winchcombe.toml --release`` from another
+clone of b721f4d on the same build folder printed ``record 17 of 17 items
+passed`` and ``SIGNOFF PASS winchcombe: 28 passed`` at 11:35.
+
+Revision B's ECO stopped at once: b721f4d's change to take the ``ce_`` port
+registers in name order looked the cells up in odb by the timer's escaped
+names, found none, and the script ended with ``invalid command name
+"NULL"`` (``eco/revb.tcl``). That change had not been run before the
+release run started. The make run exited with status 2 at 11:28, so revision
+B's views, checks, sign-off run and ``--release`` run did not start, and
+this run is not release 1.0.1 either.
+
+a7dd9b1 keeps the timer's cell handles and sorts them by name. Its ECO,
+run on b721f4d's revision A database outside any release run, got past the
+lookup and read::
+
+   before: ce_ slow max slack 27.8 (ce_valid to u_ingress.u_beat_gate.u_icg/ENA) ps
+   moved: ce_ slow max slack 7.0 (ce_valid to u_ingress.u_beat_gate.u_icg/ENA) ps
+
+and then stopped in the repair's ``repair_design -slew_margin 10``::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_banks.g_row\[1\].g_bank\[4\].u_sram.u_macro/wdata_in[14]' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net12585
+
+The trial of ffd16d5 on the 26b795e database made no such move. Why
+``net12585`` is within the slew margin after the session's global route
+here, and whether the buffer belongs at its driver, was not traced. No
+fix is committed for it, so revision B is built by no commit after release
+1.0, and the ``ce_`` setup figures after repair and at sign-off (the spread
+between the flow and sign-off on this path) are not on the record: the
+flow read +27.8 ps before the pin move and +7.0 ps after it, against
++21.2 and +1.7 ps on the 26b795e database. The moved figure's report,
+``revb_ce_setup_moved.rpt``, was written; the repaired one was not.
+
+Repeatability. A second build of b721f4d in another clone and build folder,
+at the same thread counts and at lower priority, ran beside this one.
+``tests/repeat/compare_builds.sh`` compared the two::
+
+   compare-builds: 2_floorplan: byte-equal (50485804 bytes)
+   compare-builds: 3_scan: byte-equal (51273244 bytes)
+   compare-builds: 4_place: byte-equal (52242121 bytes)
+   compare-builds: 4_place_grt: byte-equal (88937427 bytes)
+   compare-builds: 5_cts: byte-equal (93479053 bytes)
+   compare-builds: PASS
+
+``1_synth.v`` and the route stage's ``6_route_grt.odb`` (94,457,546 bytes,
+after repair at global route) were byte-equal too. The second build's route
+stage was stopped during the detailed router's first iteration, when the
+first build reached its finish stage; up to that point the two route logs
+were equal apart from times and memory: 959,423 guides (DRT-0157) and
+25,894 violations after the first pass (DRT-0199) in both. The detailed
+router was not compared beyond its first pass, nor the ECO and finish
+stages. ``4_place.odb`` had the same SHA-256 (b7fa4b49...) in builds of
+b721f4d on the previous machine as on this one. The compare script fails on
+two different databases (``4_place`` against ``4_place_grt``: guides differ
+in 880,558 lines, exit 1).
+
+Release 1.0.1 stays open: no clean run of one commit has yet built and
+signed off both revisions with the repeatable flow.
+
 What changed and why
 --------------------
 
@@ -248,4 +330,8 @@ What failed or was not checked
   cause.
 - The sign-off run's equivalence check compares with ``scan_en`` and
   ``test_mode`` at 0 and leaves the scan outputs out.
-- The stitcher's tie-cell order, which makes rebuilds differ, is not fixed.
+- The stitcher's tie-cell order, which made rebuilds differ, is fixed at
+  b721f4d; two builds were then equal through the clock tree stage and the
+  route stage's global route (above).
+- Revision B's ECO stops in ``repair_design`` with RSZ-3006 at a7dd9b1
+  (above); revision B has no build after release 1.0.

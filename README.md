@@ -85,6 +85,13 @@ on the release run's revision A database finished, with one cell swapped and 181
 check and the sign-off command's equiv and frozen checks passed on it, but revision B's views, own
 checks and full sign-off run were not run on it.
 
+A second clean run, at b721f4d (runs/release_1_0_1.rst), built revision A again with a repeatable
+stitcher and the load check: `SIGNOFF PASS winchcombe: 27 passed`, setup +20.65 ps at SS, hold
++5.3 ps at FF, and `--release` PASS with 28. Revision B's ECO stopped at once on a lookup error in
+that commit; its fix (a7dd9b1) then stopped in the ECO's `repair_design` with RSZ-3006, which is not
+fixed. Release 1.0.1 is therefore still open, and the table above keeps its figures from the runs it
+names.
+
 ## What is closed and what is open
 
 Closed: revision A, signed off by the release 1.0.1 run, and revision B, signed off by the release
@@ -118,13 +125,11 @@ Open:
   repair would close it at the cause, but moving a late gate up the tree takes 30 to 40 ps off the
   `ce_` capture clock, more than revision B's `ce_` setup slack in the flow (+23.7 ps in release 1.0,
   +10.1 ps in the trial of the fixed ECO), so it is not done.
-- A clean rebuild does not repeat the routed block exactly. `flow/stitch.tcl` deletes the tie cells of
-  the scan outputs in an order taken from sorting object handles, which follows memory addresses, and
-  the database hands the freed ids to the `ce_data` input buffers and port nets in that order. The
-  global router then finds other guides for a few `ce_` nets, repair at global route spreads that to
-  about 350 nets, and the detailed router starts from other guides (runs/release_1_0_1.rst). Sorting
-  the nets by name is the fix, and it is not in release 1.0.1. Hold at the inputs is repaired with the
-  margin above instead, so that a rebuild still passes.
+- Clean rebuilds at b721f4d were byte-equal through the clock tree stage and the route stage's global
+  route and repair, and the detailed router's first pass matched (25,894 violations); later stages
+  were not compared (runs/release_1_0_1.rst). The stitcher's tie cells are now taken in name order.
+- Revision B's ECO on a b721f4d database stops in `repair_design` (RSZ-3006, a buffer before a
+  dont_touch SRAM pin on a net outside the moved ones); not traced or fixed.
 - The early Liberty views keep `write_timing_model`'s output transitions, which come from the latest
   arrival.
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
