@@ -81,32 +81,105 @@ foreach net [$block getNets] {
 
 # Flops and clock tree
 # Every register and every cell that drives a clock net keeps its master and
-# place, so the resizer may not touch them, and the clock nets get no
-# buffer. The marks are taken off again before the database is written.
+# place, and the clock nets get no buffer. The resizer may size no register:
+# every sequential master is dont_use for the session (it is not kept in the
+# database), and registers do not
+# move in legalization, which locks every cell that kept its master. The
+# registers are not marked dont_touch, because OpenROAD stops with RSZ-3006
+# on any buffer it tries to place before a dont_touch cell's input: the
+# release run of a7dd9b1 stopped there, in the slew repair, on an SRAM's
+# wdata_in pin. Buffers before a register's inputs, for hold or for the moved
+# ce_ wires, are therefore allowed. The other clock-net drivers (clock
+# buffers and inverters), whose inputs are all on clock nets, are dont_touch
+# as before. Their marks are taken off again before the database is written,
+# and the frozen cells are compared with revision A after the repair.
 set frozen_cells [dict create]
+set sequential_masters [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} {
     dict set frozen_cells [$inst getName] $inst
+    if {![$master isBlock]} {
+      dict set sequential_masters [$master getName] 1
+    }
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isSequential] && ![$master isBlock]} {
+      dict set sequential_masters [$master getName] 1
+    }
   }
 }
 set clock_nets {}
+set clock_drivers {}
+set touch_marked {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   lappend clock_nets $net
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set frozen_cells [[$driver getInst] getName] [$driver getInst]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![dict exists $frozen_cells [$inst getName]]} {
+    dict set frozen_cells [$inst getName] $inst
+    lappend clock_drivers $inst
   }
 }
-dict for {name inst} $frozen_cells {
+# A clock-net driver with a data input, such as a clock gate's enable, keeps
+# its master by dont_use instead, so that its data pins take buffers.
+foreach inst $clock_drivers {
+  set clock_inputs_only 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      set clock_inputs_only 0
+    }
+  }
+  if {$clock_inputs_only} {
+    lappend touch_marked $inst
+  } else {
+    dict set sequential_masters [[$inst getMaster] getName] 1
+  }
+}
+set frozen_lib_cells {}
+foreach name [lsort [dict keys $sequential_masters]] {
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells] == 0} {
+    error "no liberty cell for the master $name"
+  }
+  lappend frozen_lib_cells {*}$cells
+}
+set_dont_use $frozen_lib_cells
+foreach inst $touch_marked {
   $inst setDoNotTouch 1
 }
 foreach net $clock_nets {
   $net setDoNotTouch 1
 }
-puts "frozen: [dict size $frozen_cells] registers and clock cells, [llength $clock_nets] clock nets"
+puts "frozen: [dict size $frozen_cells] registers, macros and clock cells, [llength $touch_marked] of them dont_touch, [dict size $sequential_masters] masters dont_use, [llength $clock_nets] clock nets"
+
+# Every frozen cell against revision A
+proc check_frozen {} {
+  set misses {}
+  dict for {name inst} $::frozen_cells {
+    if {[$::block findInst $name] eq "NULL"} {
+      lappend misses "$name removed"
+      continue
+    }
+    lassign [dict get $::placed_before $name] master location orient
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      lappend misses "$name: $master $location $orient became [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+  }
+  if {[llength $misses] > 0} {
+    error "[llength $misses] frozen cells changed: [join [lrange $misses 0 9] {; }]"
+  }
+  puts "frozen cells unchanged: [dict size $::frozen_cells]"
+}
 
 # North edge slots
 # The pins keep the west edge's order, south to north becoming west to east,
@@ -273,7 +346,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 global_route -allow_congestion
 elapsed repair_global_route
+# The slew repair, with its 10% margin, works on the moved nets alone: every
+# other net keeps revision A's signed-off wires and parasitics, and the
+# release run of a7dd9b1 stopped (RSZ-3006) when the margin took in an
+# untouched SRAM wdata_in net. Those nets are dont_touch for this step only.
+set slew_fixed_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $moved_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend slew_fixed_nets $net
+  }
+}
+puts "slew repair on [dict size $moved_nets] moved nets, [llength $slew_fixed_nets] others held"
 repair_design -slew_margin 10
+foreach net $slew_fixed_nets {
+  $net setDoNotTouch 0
+}
 elapsed repair_design
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 elapsed repair_setup
@@ -281,6 +369,7 @@ repair_timing -hold -hold_margin 5 -skip_buffer_removal
 elapsed repair_hold
 legalize
 check_placement -verbose
+check_frozen
 set repaired_lines [slack_lines repaired]
 puts [join $repaired_lines \n]
 # The same after the repair, before the nets are routed again
@@ -461,7 +550,7 @@ global_connect
 # Database and views
 # They are written before extraction, which drops the detailed router's
 # patch wires from the database.
-dict for {name inst} $frozen_cells {
+foreach inst $touch_marked {
   $inst setDoNotTouch 0
 }
 foreach net $clock_nets {
