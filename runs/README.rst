@@ -43,6 +43,9 @@ release_1         93,239 cells, frozen    GDS      +18.9      0.0       +3.7    
 release_1 B       revision B ECO          GDS      +18.9      0.0       +4.3      0             0        13,327    59.5%
 release_1_0_1     93,239 cells, frozen    route    +3.0       0.0       +1.8      0             0        not read  not read
 release_1_0_1     93,239 cells, frozen    GDS      +17.0      0.0       +5.3      0             0        13,338    59.5%
+release_1_0_1     93,239 cells, frozen    route    +3.6       0.0       +1.0      0             0        not read  not read
+release_1_0_1     93,239 cells, frozen    GDS      +20.65     0.0       +5.3      0             0        13,343    59.6%
+release_1_0_1 B   revision B ECO          GDS      +20.65     0.0       +5.4      0             0        13,343    59.6%
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
 
 The closure_a row is the ECO trial on signoff_pass's routed database, and
@@ -61,8 +64,9 @@ stage's extraction) and the sign-off runs of revision A and of revision B
 (release_1 B, whose hold is the shift mode's). ``route.png`` shows revision
 A's block and ``route_revb.png`` revision B's.
 
-The release_1_0_1 rows are the clean run of release_1_0_1.rst at 26b795e:
-revision A's routed block (the route stage's extraction) and its sign-off
-run. Revision B's ECO stopped in that run, so it has no row. ``route.png``
-now shows revision A's block of this run, and ``route_revb.png`` still
-shows release_1's revision B.
+The first two release_1_0_1 rows are the attempt at 26b795e in
+release_1_0_1.rst: revision A's routed block (the route stage's extraction)
+and its sign-off run; revision B's ECO stopped in that run. The last three
+are the release run at f9186e9: revision A's routed block, and the sign-off
+runs of revision A and of revision B (release_1_0_1 B). ``route.png`` and
+``route_revb.png`` now show that run's two blocks.

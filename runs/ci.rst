@@ -69,6 +69,27 @@ At 26b795e, the release 1.0.1 commit, it passed in 890 s with an empty
    PASS floorplan states the frozen core of 466 rows and 4740 sites: set to 466 rows and 4740 sites
    PASS outline as frozen: die 260.280 x 130.140 um, core 255.960 x 125.820 um: die 260.280 x 130.140 um, core 255.960 x 125.820 um
 
+At 65b15e7 (release 1.0.1's commit f9186e9 with its recorded figures),
+``.ci/run`` ran on a clean clone with an empty build folder and
+``HOME=/nonexistent``, which the script replaces with an empty folder,
+beside the release run of revision B (4 jobs). It passed in 427 s; the
+load check's own cases ran too (``clean.v passes, dangling.v fails on
+clkload1 and place1``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 274 s
+   PASS  placement    2 of 2 items passed, 12 s
+   constraints: 0 unmatched names, 0 unconstrained endpoints, 0 unclocked registers
+   plan check passed
+   PASS  sdc          21 of 21 items passed, 115 s
+   PASS  exceptions   3 of 3 items passed, 115 s
+   PASS  constrained  19 of 19 items passed, 115 s
+
+The script exited with status 0; the 427 s were timed around it.
+
 An earlier run of the same split, before the function checks and the flow
 ran side by side, gave these parts (seconds, on a machine under a load of 13
 to 16):

@@ -94,22 +94,22 @@ Release 1.0.1
 The checks added for release 1.0.1 were each run once on a bad input, from
 release 1.0's build of c3ecd19:
 
-================================  ===========================================  ==========================================
-check                             bad input                                    what it printed
-================================  ===========================================  ==========================================
-``tests/parasitics/spef_read.sh`` ``6_eco.spef``, whose nets predate the       ``FAIL: 51366 warnings reading
-                                  final renaming, against ``7_finish.v``       .../6_eco.spef, first: Warning 1652:
-                                                                               ... pin scan_en_leaf_113:219 not
-                                                                               found`` and exit 1
-plan check, outline               ``flow/floorplan.tcl`` with 467 rows         ``FAIL floorplan states the frozen core
-                                                                               of 466 rows and 4740 sites: set to 467
-                                                                               rows and 4740 sites``
-``flow/handoff_sdc.tcl``          revision A's functional hand-off SDC with    ``u_ingress.ce_ready_q$_SDFF_PN0_/CLK is
-                                  its ``clk`` register changed to              33.17 ps off the mean arrival of clk at
-                                  ``u_ingress.ce_ready_q``, as revision B's    slow, and -0.05 ps in ...`` and exit 1
-                                  reference
-``tests/views/compare_views.sh``  release 1.0's views of both revisions        384 of 384 rows failed (views.rst)
-================================  ===========================================  ==========================================
+==================================  ===========================================  ==========================================
+check                               bad input                                    what it printed
+==================================  ===========================================  ==========================================
+``tests/parasitics/spef_read.sh``   ``6_eco.spef``, whose nets predate the       ``FAIL: 51366 warnings reading
+                                    final renaming, against ``7_finish.v``       .../6_eco.spef, first: Warning 1652:
+                                                                                 ... pin scan_en_leaf_113:219 not
+                                                                                 found`` and exit 1
+plan check, outline                 ``flow/floorplan.tcl`` with 467 rows         ``FAIL floorplan states the frozen core
+                                                                                 of 466 rows and 4740 sites: set to 467
+                                                                                 rows and 4740 sites``
+``flow/handoff_sdc.tcl``            revision A's functional hand-off SDC with    ``u_ingress.ce_ready_q$_SDFF_PN0_/CLK is
+                                    its ``clk`` register changed to              33.17 ps off the mean arrival of clk at
+                                    ``u_ingress.ce_ready_q``, as revision B's    slow, and -0.05 ps in ...`` and exit 1
+                                    reference
+``tests/views/compare_views.sh``    release 1.0's views of both revisions        384 of 384 rows failed (views.rst)
+==================================  ===========================================  ==========================================
 
 The same spef_read.sh passed on the final SPEF of each revision of that
 build (103,057 nets, no warning, 714 drivers without a load: 712 clock tree
@@ -135,10 +135,11 @@ release 1.0.1's ``7_finish.v`` (26b795e)    ``drives nothing: place11960 BUFx2_A
                                             ``drives nothing: place12082 BUFx2_ASAP7_75t_L``,
                                             ``check-loads: FAIL 102473 cells with outputs, 712 clock-tree
                                             dummy loads, 2 other cells driving nothing`` and exit 1
-revision B's ``revb.v`` from the trial of   the same two cells and exit 1
-the fixed ECO on that database
-revision A's ``7_finish.v`` of the clean     ``check-loads: PASS 102516 cells with outputs, 712 clock-tree
-run at b721f4d (``make final-checks``)      dummy loads, 0 other cells driving nothing``
+revision B's ``revb.v``, fixed-ECO trial    the same two cells and exit 1
+``7_finish.v``, clean run at b721f4d        ``check-loads: PASS 102516 cells with outputs, 712 clock-tree
+                                            dummy loads, 0 other cells driving nothing``
+``7_finish.v``, ``revb.v`` at f9186e9       both: ``check-loads: PASS 102516 cells with outputs, 712
+                                            clock-tree dummy loads, 0 other cells driving nothing``
 ``tests/cases/netlist/dangling.v``          fails on ``clkload1`` (a dummy load's name on a data net) and
                                             ``place1``, as ``cases.sh`` requires
 ``tests/cases/netlist/clean.v``             ``check-loads: PASS 5 cells with outputs, 1 clock-tree dummy

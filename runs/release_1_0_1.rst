@@ -1,19 +1,176 @@
 Release 1.0.1: one clean run of both revisions
 ==============================================
 
-Release 1.0.1 changes the hand-off, the parasitics reads, the outline
-script and the flow's hold margin at the inputs, and was to sign both
-revisions off again. Revision A signed off. Revision B's ECO stopped with a
-crash of OpenROAD, so revision B was neither built nor signed off in this
-run, and release 1.0 (c3ecd19) is still the last run that signed off both. The RTL is still that of 5bb8023. The release run is
-``make -k -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
-26b795e with an empty build folder, started at 02:50 on 2026-12-22.
-Placement and the sign-off runs took 8 threads, the clock tree 4, and
-routing and both ECOs 12. Our own checks now run beside the sign-off runs
-instead of ahead of them, so a failing own check no longer keeps a sign-off
-run from starting, and make still exits non-zero. Nothing was resumed or
-rerun by hand. The release runs of ``signoff run --release`` ran from
-another clone of 26b795e on the same build folder, beside the make run.
+Release 1.0.1 is commit f9186e9. Its release run built both revisions
+from the RTL to GDS in one clean run, and both printed SIGNOFF PASS; the
+release runs of the sign-off command passed on both. The RTL is still that
+of 5bb8023. Two earlier attempts, at 26b795e and at b721f4d, signed off
+revision A only, and are recorded further down with what they found.
+
+The release run at f9186e9
+--------------------------
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+f9186e9 with an empty build folder, started at 16:15 on 2026-12-22 on a
+new machine. Placement and the sign-off runs took 8 threads, the clock
+tree 4, and routing and both ECOs 12. A second build of the same commit ran
+beside it at lower priority (Repeatability, below). Nothing was resumed or
+rerun by hand. Make exited with status 0 at 19:15, 3 hours 0 minutes after the start.
+
+f9186e9 differs from b721f4d only in ``eco/revb.tcl``: a7dd9b1 takes the
+``ce_`` port registers through the timer's handles, and f9186e9 changes how
+the ECO freezes cells. Up to then every register, macro and clock-net
+driver was dont_touch during the repair, and OpenROAD stops with RSZ-3006
+when it tries to put a buffer before an input of a dont_touch cell. At
+b721f4d the slew repair's 10% margin took in ``net12585``, which drives
+``wdata_in[14]`` of an SRAM whose Liberty limit is 227 ps, a net that the
+ECO had not touched. Now registers, clock gates and macros keep their
+masters because every sequential and clock-gate master is dont_use for the
+session, and their places because legalization locks every cell that kept
+its master; only the clock buffers and inverters, whose inputs are all on
+clock nets, stay dont_touch. The slew repair works on the 362 moved nets
+alone, with every other net dont_touch for that step. After the repair the
+script compares each of the 9,870 frozen cells with revision A and stops
+if one changed; a copy of that comparison was seen to fail on a resized
+flop before the run.
+
+Revision A
+~~~~~~~~~~
+
+Make reached revision A's GDS at 17:59, 1 hour 44 minutes after the start
+(the second build shared the machine). Its sign-off run printed::
+
+   SIGNOFF PASS winchcombe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +20.65 ps at SS (``u_engine.op_im[2][13]`` to
+``u_engine.slice_im[2][45]``), hold +5.3 ps at FF in both modes
+(``u_banks.acc_rd_data[81]`` to the scan input of
+``u_banks.g_row[1].data_bank_q[0][2]``), +10.5 ps at TT and +13.8 ps at SS,
++14.8 ps at the input ports at FF (``ring_in_data[7]``), shift setup
++688.0 ps, worst slew 257.3 ps at SS against 320 ps, IR drop 1.63% on VDD
+and 1.70% on VSS, 149.96 mW, 13,343.5 um2 of cells. The lock check, not
+applicable at b721f4d, ran and passed on this machine. ``make
+final-checks`` (sixteen chains flushed in 1,220 shift cycles, the four-state
+run, SLVT 16.9% of 101,210 cells, the plan check), the load check
+(``check-loads: PASS 102516 cells with outputs, 712 clock-tree dummy loads,
+0 other cells driving nothing``), ``make compare-views`` (384 rows, none
+failed) and ``make spef-read`` (103,286 nets, every loaded net annotated,
+no warning) passed. No stage log shows STA-1652. The ECO stage added 9
+cells (8 hold buffers and one slew buffer), swapped 18 cells' threshold
+voltage and rerouted 68 nets.
+
+Revision B
+~~~~~~~~~~
+
+``eco/revb.tcl`` ran on revision A's finished database in 16 minutes::
+
+   frozen: 9870 registers, macros and clock cells, 1051 of them dont_touch, 66 masters dont_use, 1080 clock nets
+   ce_ pins: 181 at 0.096 um from x 2.172 to 19.452, port registers centred at x 7.189, west strip 2.160 to 27.324
+   slew repair on 362 moved nets, 101844 others held
+   frozen cells unchanged: 9870
+   cells added 0, resized 1, moved 181 (port cells 181), removed 0, nets rerouted 573
+
+The slew repair found nothing to mend on the moved nets and the hold
+repair found no violation. The setup repair made one move, a
+threshold-voltage swap of ``_163781_`` (INVx1, LVT to SLVT), the last cell
+before the beat gate's enable. The worst ``ce_`` setup paths at SS by the
+flow's own timing (flow SDC, 490 ps on the ``ce_`` inputs;
+``revb_ce_setup_moved.rpt``, ``revb_ce_setup_repaired.rpt`` and
+``revb_ce_setup.rpt`` in the revision B reports)::
+
+   ce_ setup at SS, ps                      before  moved  repaired  rerouted
+   ce_valid to u_ingress.u_beat_gate ENA     +27.8   +7.0     +17.2     +18.4
+   ce_group[0] to u_ingress.ce_ready_q        -      +47.3     +47.3     +47.0
+   ce_data[105] to u_ingress.beat_data_q      -      +56.7     +56.7     +50.6
+   u_core_reset.sync_q to ce_ready            -      +32.6     +32.6     +64.1
+
+"Before" is revision A's routed parasitics with the pins still on the west
+edge, "moved" the moved nets' placement estimates, "repaired" the same
+after the swap, and "rerouted" a new extraction after the detailed route.
+Only the worst path is reported before the move. The ``ce_`` hold worst
+went from +26.5 ps (``ce_data[3]``) to +38.4 ps at FF (``ce_valid`` to
+``u_ingress.ce_ready_q``). On the same path, ``ce_valid`` to
+``u_ingress.u_beat_gate.u_icg/ENA``, revision B's sign-off run read
++33.5 ps at SS (``timing/func/SS/sta.tsv`` of the sign-off run),
+against the flow's +18.4 ps: sign-off reads 15.1 ps more slack. Both apply
+490 ps, but each launches the input from the clock arrival at its own
+reference register (the sign-off SDC's
+``u_banks.g_row[1].g_bank[2].write_enable_q/CLK``, the flow SDC's chosen
+when the ECO loads it), and sign-off derates both clocks. The 15.1 ps was
+not broken down further. On revision A, with 377 ps in the sign-off SDC,
+sign-off read +152.8 ps on the same path, and the flow +27.8 ps with 490
+ps, which is 12.0 ps apart once the 113 ps of budget is taken out.
+
+Revision B's sign-off run printed::
+
+   SIGNOFF PASS winchcombe_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +20.65 ps at SS (the same path as revision A's), hold +5.4 ps at
+FF in both modes (the same register path as revision A's), +10.5 ps at TT
+and +13.8 ps at SS, +14.8 ps at the input ports at FF, shift setup +688.0
+ps, worst slew 258.6 ps at SS, IR drop 1.63% and 1.70%, 149.96 mW, and
+``eco_cells=182`` (0 added, 1 resized, 181 moved) against at most 1,500.
+Its frozen check found no change to ports, clock tree, logic, outline or
+the other pins (181 ``ce_`` changes allowed by its exception), and its
+equiv check proved revision B's netlist equal to revision A's.
+
+The flop check (``check_flops PASS: 8819 registers, 0 changed``), ``make
+revb-checks`` (sixteen chains flushed, SLVT 16.9%, 17,085 of 101,210 cells,
+the plan check with the ``ce_`` pins north, the load check with 0 cells
+driving nothing), ``make revb-compare-views`` (384 rows, none failed),
+``make revb-spef-read`` (103,286 nets, no warning) and ``make
+revb-budgets`` passed.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/<name>.toml --release -j 4 --out
+build/signoff_release/<name>`` ran on the same build folder from another
+clone of f9186e9, serialized with the make run's sign-off runs by the same
+lock. Their record checks compared the figures with runs/signoff.csv as
+committed at f9186e9, which held revision A's from the 26b795e run and
+revision B's from release 1.0::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS winchcombe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS winchcombe_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Revision A's ended at 18:54 and revision B's at 19:43, 49 minutes after
+it started (it waited for the lock behind the make run's sign-off of
+revision B).
+
+Repeatability
+~~~~~~~~~~~~~
+
+A second build of f9186e9, in another clone and build folder at the same
+thread counts and at lower priority, ran beside the release run through
+revision A's finished block and revision B's ECO.
+``tests/repeat/compare_builds.sh`` printed::
+
+   compare-builds: 2_floorplan: byte-equal (50485804 bytes)
+   compare-builds: 3_scan: byte-equal (51273244 bytes)
+   compare-builds: 4_place: byte-equal (52242121 bytes)
+   compare-builds: 4_place_grt: byte-equal (88937427 bytes)
+   compare-builds: 5_cts: byte-equal (93479053 bytes)
+   compare-builds: PASS
+
+and ``cmp`` found every later database byte-equal as well: ``1_synth.v``,
+``6_route_grt.odb``, ``6_route.odb`` (156,194,770 bytes), ``6_eco.odb``,
+``7_finish.odb``, revision A's DEF and netlist, and revision B's
+``revb.odb`` (227,024,738 bytes), DEF, netlists and LEF. The SPEF files of
+the route, ECO and finish stages and of revision B differ only in their
+``*DATE`` line. The two GDS files of each revision differ only in the
+creation dates of their library and structure records: a record-by-record
+comparison that skips those two record types found the other 17,059,180
+(revision A) and 17,072,234 (revision B) records equal. Both detailed
+routes of the route stage went through the same violation counts (25,894,
+3,887, 2,696, 148, 0). The second build's ECO stage was stopped once for
+memory when the release run's sign-off and revision B's ECO started, and
+was run again from its route database. ``4_place.odb`` and ``5_cts.odb``
+had the same SHA-256 (b7fa4b49... and 30ff07dd...) as in the two builds of
+b721f4d on the previous machine. Two clean builds of one commit at these
+thread counts have now been seen equal from synthesis to GDS.
 
 The run at b721f4d
 ------------------
@@ -61,15 +218,13 @@ and then stopped in the repair's ``repair_design -slew_margin 10``::
    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_banks.g_row\[1\].g_bank\[4\].u_sram.u_macro/wdata_in[14]' is dont_touch. Cannot insert a buffer.
    [ERROR RSZ-3006] Failed to insert buffer before loads for net net12585
 
-The trial of ffd16d5 on the 26b795e database made no such move. Why
-``net12585`` is within the slew margin after the session's global route
-here, and whether the buffer belongs at its driver, was not traced. No
-fix is committed for it, so revision B is built by no commit after release
-1.0, and the ``ce_`` setup figures after repair and at sign-off (the spread
-between the flow and sign-off on this path) are not on the record: the
+The trial of ffd16d5 on the 26b795e database made no such move. At the
+time no fix was committed, so the ``ce_`` setup figures after repair and
+at sign-off were not written in that run: the
 flow read +27.8 ps before the pin move and +7.0 ps after it, against
 +21.2 and +1.7 ps on the 26b795e database. The moved figure's report,
-``revb_ce_setup_moved.rpt``, was written; the repaired one was not.
+``revb_ce_setup_moved.rpt``, was written; the repaired one was not. The cause, and
+f9186e9's fix, are given under the release run above.
 
 Repeatability. A second build of b721f4d in another clone and build folder,
 at the same thread counts and at lower priority, ran beside this one.
@@ -94,8 +249,26 @@ b721f4d on the previous machine as on this one. The compare script fails on
 two different databases (``4_place`` against ``4_place_grt``: guides differ
 in 880,558 lines, exit 1).
 
-Release 1.0.1 stays open: no clean run of one commit has yet built and
-signed off both revisions with the repeatable flow.
+At that point no clean run of one commit had built and signed off both
+revisions with the repeatable flow; the run at f9186e9 above is that run.
+
+The attempt at 26b795e
+----------------------
+
+Release 1.0.1 changes the hand-off, the parasitics reads, the outline
+script and the flow's hold margin at the inputs, and was to sign both
+revisions off again. Revision A signed off. Revision B's ECO stopped with a
+crash of OpenROAD, so revision B was neither built nor signed off in this
+run, and release 1.0 (c3ecd19) is still the last run that signed off both. The RTL is still that of 5bb8023. The release run is
+``make -k -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+26b795e with an empty build folder, started at 02:50 on 2026-12-22.
+Placement and the sign-off runs took 8 threads, the clock tree 4, and
+routing and both ECOs 12. Our own checks now run beside the sign-off runs
+instead of ahead of them, so a failing own check no longer keeps a sign-off
+run from starting, and make still exits non-zero. Nothing was resumed or
+rerun by hand. The release runs of ``signoff run --release`` ran from
+another clone of 26b795e on the same build folder, beside the make run.
+
 
 What changed and why
 --------------------
@@ -143,8 +316,8 @@ Hand-off SDCs. Revision B's hand-off SDCs take the reference registers that
 revision A's name, after a check that each lies as far from revision B's
 mean as from revision A's.
 
-Why rebuilds differ
--------------------
+Why rebuilds differed before b721f4d
+------------------------------------
 
 Release 1.0 and the run at c444a1e built byte-equal scan databases, yet
 their detailed routers' first passes left 25,986 and 26,176 violations, and
@@ -170,8 +343,8 @@ by name would remove this difference; that change is not in release 1.0.1,
 whose hold margin at the inputs covers it instead. This run's first pass
 left 25,986 violations, as release 1.0's did.
 
-Revision A stages
------------------
+Revision A stages at 26b795e
+----------------------------
 
 ==================  ==========================================================  ========
 stage               result                                                      minutes
@@ -182,12 +355,12 @@ placement           WNS -16.0 ps (estimates); scan enable tree of 256 leaves    
                     and 16 branches, 328 placement buffers removed
 clock tree          4,255 hold cells (release 1.0: 4,048); then setup -85.9     20
                     ps and hold -31.2 ps on a new global route
-route               repair at global route: 580 buffers, 1,615 cells resized   90
+route               repair at global route: 580 buffers, 1,615 cells resized    90
                     (1,297 of them Vt swaps), 64 clones, setup -1.5 ps; 212
                     hold cells (158); detailed route 25,986 violations after
                     the first pass and none at the end; routed and extracted:
                     setup +3.0 ps, hold +1.8 ps
-ECO                 31 flavour swaps, 7 hold buffers, 101 nets rerouted;           22
+ECO                 31 flavour swaps, 7 hold buffers, 101 nets rerouted;        22
                     extracted: setup +17.0 ps, hold +5.3 ps (flow), no slew
                     miss; widest gated branch +17.9 ps
 ==================  ==========================================================  ========
@@ -198,8 +371,8 @@ delays, added 207 more hold cells than in release 1.0, and the route stage
 54 more. No stage log shows STA-1652 (release 1.0: 1,001 in the route and
 ECO logs).
 
-Revision A sign-off
--------------------
+Revision A sign-off at 26b795e
+------------------------------
 
 Make reached revision A's GDS 2 hours 59 minutes after the start, and its
 sign-off run printed::
@@ -223,8 +396,8 @@ committed at 26b795e, which held release 1.0's::
 It ended at 06:48, 58 minutes after it started. No release run of revision
 B was made, since revision B was not built.
 
-Revision B: the ECO stopped
----------------------------
+Revision B at 26b795e: the ECO stopped
+--------------------------------------
 
 ``eco/revb.tcl`` moved the 181 ``ce_`` pins and their port cells as in
 release 1.0, and read the moved nets' estimates. The ``ce_`` setup slack at
@@ -274,37 +447,64 @@ items, since the other three goals read figures of checks that ``--only``
 left out. Revision B's views, own checks and full sign-off run were not
 run on the trial. The fix needs a new clean run of both revisions.
 
-Release 1.0 and 1.0.1
----------------------
+Release 1.0, the 26b795e attempt and release 1.0.1
+--------------------------------------------------
 
-Revision A, sign-off figures of the two release runs (the sign-off
-command's own timing with 5% OCV, except where the flow is named):
+Revision A, sign-off figures of the three runs (the sign-off command's own
+timing with 5% OCV, except where the flow is named). The run at b721f4d
+read the same revision A figures as release 1.0.1, from clock tree
+databases with the same SHA-256 (Repeatability):
 
-==================================  =================================  =================================
-figure                              release 1.0, c3ecd19               release 1.0.1, 26b795e
-==================================  =================================  =================================
-setup, func SS                      +18.9 ps                           +17.0 ps (``u_engine.op_re[2][0]``
-                                                                       to ``slice_im[2][95]``)
-hold, func FF                       +3.7 ps at ``ce_data[3]``          +5.3 ps, register to scan input
-hold at input ports, func FF        +3.7 ps (``ce_data[3]``)           +14.6 ps (``ring_in_data[2]``),
-                                                                       ``ce_data[3]`` +24.7 ps
-hold, func TT and SS                +9.9 and +13.1 ps                  +9.7 and +13.7 ps
-shift mode, hold FF                 +3.9 ps (``scan_in[14]``)          +5.3 ps; ``scan_in[14]`` +18.5 ps
-shift mode, setup SS                +734.5 ps                          +674.5 ps
-``ce_`` setup, func SS              +168.5 ps                          +151.0 ps
-worst slew at SS (limit 320 ps)     266.3 ps                           257.9 ps
-IR drop VDD, VSS                    1.63%, 1.70%                       1.63%, 1.70%
-power (TT, workload)                149.95 mW                          149.95 mW
-cell area                           13,327.3 um2                       13,337.6 um2
-final cells, SLVT                   100,983, 16.7%                     101,167, 17.1%
-clock tree hold cells               4,048                              4,255
-route hold cells                    158                                212
-ECO                                 23 swaps, 3 hold buffers           31 swaps, 7 hold buffers
-detailed route, first pass          25,986 violations                  25,986 violations
-routed block, flow's timing         setup -1.2 ps                      setup +3.0 ps, hold +1.8 ps
-widest gated branch, routed         +26.3 ps                           +18.1 ps
-STA-1652 in stage logs              1,001 each in route and ECO        none
-==================================  =================================  =================================
+==================================  ===========================  =================================  ==================================
+figure                              release 1.0, c3ecd19         attempt at 26b795e                 release 1.0.1, f9186e9
+==================================  ===========================  =================================  ==================================
+setup, func SS                      +18.9 ps                     +17.0 ps                           +20.65 ps
+hold, func FF                       +3.7 ps (``ce_data[3]``)     +5.3 ps, register to scan input    +5.3 ps, register to scan input
+hold at input ports, func FF        +3.7 ps (``ce_data[3]``)     +14.6 ps; ``ce_data[3]`` +24.7 ps  +14.8 ps; ``ce_data[3]`` +26.2 ps
+hold, func TT and SS                +9.9 and +13.1 ps            +9.7 and +13.7 ps                  +10.5 and +13.8 ps
+shift mode, hold FF                 +3.9 ps (``scan_in[14]``)    +5.3 ps; ``scan_in[14]`` +18.5 ps  +5.3 ps; ``scan_in[14]`` +20.6 ps
+shift mode, setup SS                +734.5 ps                    +674.5 ps                          +688.0 ps
+``ce_valid`` to beat gate, func SS  +168.5 ps (worst ``ce_``)    +151.0 ps (worst ``ce_``)          +152.8 ps
+worst slew at SS (limit 320 ps)     266.3 ps                     257.9 ps                           257.3 ps
+IR drop VDD, VSS                    1.63%, 1.70%                 1.63%, 1.70%                       1.63%, 1.70%
+power (TT, workload)                149.95 mW                    149.95 mW                          149.96 mW
+cell area                           13,327.3 um2                 13,337.6 um2                       13,343.5 um2
+final cells, SLVT                   100,983, 16.7%               101,167, 17.1%                     101,210, 16.9%
+clock tree hold cells               4,048                        4,255                              4,255
+route hold cells                    158                          212                                220
+ECO                                 23 swaps, 3 hold buffers     31 swaps, 7 hold buffers           18 swaps, 8 hold buffers, 1 buffer
+detailed route, first pass          25,986 violations            25,986 violations                  25,894 violations
+routed block, flow's timing         setup -1.2 ps                setup +3.0, hold +1.8 ps           setup +3.6, hold +1.0 ps
+widest gated branch, routed         +26.3 ps                     +18.1 ps                           +18.2 ps
+STA-1652 in stage logs              1,001 each in route and ECO  none                               none
+``--release``                       PASS, 28 checks              PASS, 28 checks                    PASS, 29 checks
+==================================  ===========================  =================================  ==================================
+
+Revision B:
+
+===================================  =========================  =====================  ========================================
+figure                               release 1.0, c3ecd19       attempt at 26b795e     release 1.0.1, f9186e9
+===================================  =========================  =====================  ========================================
+built by                             c3ecd19                    not built (ECO crash)  f9186e9
+setup, func SS                       +18.9 ps                                          +20.65 ps
+hold, func FF and shift FF           +5.4 and +4.3 ps                                  +5.4 and +5.4 ps
+hold, func TT and SS                 +10.2 and +13.1 ps                                +10.5 and +13.8 ps
+shift mode, setup SS                 +736.0 ps                                         +688.0 ps
+``ce_valid`` to beat gate, flow      +20.4 moved, +23.7 routed  +1.7 moved             +7.0 moved, +17.2 repaired, +18.4 routed
+``ce_valid`` to beat gate, sign-off  not read                                          +33.5 ps
+worst slew at SS                     258.3 ps                                          258.6 ps
+IR drop VDD, VSS                     1.63%, 1.70%                                      1.63%, 1.70%
+power                                149.95 mW                                         149.96 mW
+ECO cells (goal at most 1,500)       181: 181 moved                                    182: 1 swap, 181 moved
+nets rerouted                        544                                               573
+``--release``                        PASS, 29 checks                                   PASS, 30 checks
+===================================  =========================  =====================  ========================================
+
+The sign-off rows of release 1.0 and of the 26b795e attempt give the worst
+``ce_`` setup path, whichever it was; the flow rows are the ``ce_valid``
+path. Revision B's shift setup and the worst
+hold move with revision A's database, since the ECO leaves every register
+and the clock tree as they were.
 
 The input margin cost 207 hold cells in the clock tree stage, 54 in the
 route stage and 4 in the ECO, 265 in all, and moved the worst hold from
@@ -318,20 +518,22 @@ inputs with room to spare.
 What failed or was not checked
 ------------------------------
 
-- Revision B was not built or signed off (above). Its views, view
-  comparison, SPEF read, flop check and own checks did not run on this
-  build. The view comparison and ``make revb-checks`` passed on release
-  1.0's revision B database (views.rst, own_checks.rst).
-- The ``tool:`` row on revision B's port budgets was tried again only with
-  ``--only sdc`` on release 1.0's revision B, which passed 21 of 21 items
-  without naming the budget compared.
-- The gated branches lay within the 25 ps window in this run, but the
-  drift that the clock tree stage's repair brings is not closed at its
-  cause.
+- The ``tool:`` row on revision B's port budgets stays open. The release
+  run's sign-off of revision B passed its sdc check with 490 ps in the SDC,
+  and its items do not name the budget compared; ``make revb-budgets``
+  holds the SDC to revision B's budgets in its place.
+- The gated branches lay within the 25 ps window in this run (+18.2 ps),
+  but the drift that the clock tree stage's repair brings is not closed at
+  its cause.
 - The sign-off run's equivalence check compares with ``scan_en`` and
-  ``test_mode`` at 0 and leaves the scan outputs out.
-- The stitcher's tie-cell order, which made rebuilds differ, is fixed at
-  b721f4d; two builds were then equal through the clock tree stage and the
-  route stage's global route (above).
-- Revision B's ECO stops in ``repair_design`` with RSZ-3006 at a7dd9b1
-  (above); revision B has no build after release 1.0.
+  ``test_mode`` at 0 and leaves the scan outputs out; revision B's chains
+  are covered by the scan flush of its own netlist instead.
+- The 15.1 ps between the flow's and sign-off's slack on ``ce_valid`` to
+  the beat gate's enable in revision B was not broken down into its
+  reference arrivals and derates.
+- The repeat comparison covers two builds on one machine at the pinned
+  thread counts; other thread counts were not tried for the whole flow.
+- The new freezing in ``eco/revb.tcl`` was tried on a small netlist (it
+  marks clock buffers dont_touch and clock gates and flops dont_use, and
+  its comparison fails on a resized flop) and then in the release run
+  itself; it was not run on any other revision A database.

@@ -11,8 +11,9 @@ revision A's finished database.
 
 ![routed block, revision A](runs/route.png)
 
-The picture is revision A's block from the release 1.0.1 run. Revision B's routed block from release
-1.0, with the `ce_` pins at the north-west corner, is in [runs/route_revb.png](runs/route_revb.png).
+The picture is revision A's block from the release 1.0.1 run (commit f9186e9). Revision B's routed
+block from the same run, with the `ce_` pins at the north-west corner, is in
+[runs/route_revb.png](runs/route_revb.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip integration notes are in
@@ -20,47 +21,45 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
-Revision A's figures below are from one run, `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 26b795e with an empty build folder (runs/release_1_0_1.rst). It built revision A from
-the RTL to GDS, with its views and own checks, and ran the sign-off command on it. Revision A's sign-off run printed `SIGNOFF PASS
-winchcombe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`.
-Revision B's ECO stopped in that run with a crash of OpenROAD, so revision B was not built and the
-make run exited with status 2 after 3 hours 41 minutes. The revision B column therefore gives the
-figures of release 1.0, from the same command at c3ecd19 (runs/release_1.rst), where revision B
-printed `SIGNOFF PASS winchcombe_revb: 28 passed` on a revision A database of that run. Its scan
-flush and region density come from `make revb-checks` on that database. runs/signoff.csv holds the
-recorded figures, revision A's from release 1.0.1, and runs/release_1_0_1.rst sets them beside
-release 1.0's.
+Every figure below is from one run, `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit f9186e9, release 1.0.1, with an empty build folder (runs/release_1_0_1.rst). It built
+revision A from the RTL to GDS and revision B by its ECO on that database, with both revisions'
+views and own checks, ran the sign-off command on each, and exited with status 0 after 3 hours.
+Revision A printed `SIGNOFF PASS winchcombe: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record` and revision B `SIGNOFF PASS winchcombe_revb: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record`. runs/signoff.csv holds the recorded figures of that run,
+and runs/release_1_0_1.rst sets them beside release 1.0's and the earlier 1.0.1 attempts'.
 
 | target (statement of work) | revision A | revision B | from |
 |---|---|---|---|
-| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup met, WNS +17.0 ps, extracted | met, WNS +18.9 ps; `ce_` paths +23.7 ps in the flow | `signoff run`, slack |
-| hold at every corner, uncertainty 8 ps | met: +5.3 ps at FF (func and shift, a register to a scan input), +14.6 ps at the inputs at FF, +9.7 ps at TT, +13.7 ps at SS | met: +5.4 ps at FF (func), +4.3 ps at FF (shift), +10.2 ps at TT, +13.1 ps at SS | `signoff run`, slack |
-| scan shift at 10 ns | setup +674.5 ps, hold met at every corner | setup +736.0 ps, hold met at every corner | `signoff run`, slack (mode shift) |
-| Liberty slew, capacitance and fanout limits | met; worst slew 257.9 ps at SS against 320 ps | met; worst slew 258.3 ps at SS | `signoff run`, electrical |
+| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup met, WNS +20.65 ps, extracted | met, WNS +20.65 ps; `ce_valid` to the beat gate +33.5 ps (flow: +18.4 ps) | `signoff run`, slack |
+| hold at every corner, uncertainty 8 ps | met: +5.3 ps at FF (func and shift, a register to a scan input), +14.8 ps at the inputs at FF, +10.5 ps at TT, +13.8 ps at SS | met: +5.4 ps at FF (func and shift), +14.8 ps at the inputs at FF, +10.5 ps at TT, +13.8 ps at SS | `signoff run`, slack |
+| scan shift at 10 ns | setup +688.0 ps, hold met at every corner | setup +688.0 ps, hold met at every corner | `signoff run`, slack (mode shift) |
+| Liberty slew, capacitance and fanout limits | met; worst slew 257.3 ps at SS against 320 ps | met; worst slew 258.6 ps at SS | `signoff run`, electrical |
 | at most 134 cycles per vector (same subband) | 134 | 134 (same RTL) | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | 15,871 (same RTL) | testbench workload run, `FIGURE report_cycles` |
-| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised at 3 lanes, 101,167 in the final core | the same cells, none added | runs/synth_lanes.rst, `make final-checks` |
-| SLVT at most 32% of cells | 17.1% of the final core cells | 16.7% | `make final-checks` |
+| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 93,239 synthesised at 3 lanes, 101,210 in the final core | the same cells, none added | runs/synth_lanes.rst, `make final-checks` |
+| SLVT at most 32% of cells | 16.9% of the final core cells | 16.9% | `make final-checks`, `make revb-checks` |
 | 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die (33,873 um2), 255.960 x 125.820 um core, 55.98% | the same outline | `make final-checks` (plan check), `signoff run` frozen |
 | no region over 65% cell density | 56.7% highest (gap band) | 59.8% highest (band east), fill left out, by `make revb-checks` | `make final-checks` (plan check) |
-| signal routing M1 to M7 | M2 to M7, no overflow, no router fault, no DRC marker outside the kit's stock classes | the same, with 544 nets rerouted by the ECO | `signoff run`, routing and drc |
-| static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV), 1.70% on VSS (11.9 mV); 149.95 mW, SRAMs from their typical Liberty | 1.63% on VDD, 1.70% on VSS; 149.95 mW | `signoff run`, power and ir |
+| signal routing M1 to M7 | M2 to M7, no overflow, no router fault, no DRC marker outside the kit's stock classes | the same, with 573 nets rerouted by the ECO | `signoff run`, routing and drc |
+| static IR drop within 3% per rail, 4 mW per SRAM | 1.63% on VDD (11.4 mV), 1.70% on VSS (11.9 mV); 149.96 mW, SRAMs from their typical Liberty | 1.63% on VDD, 1.70% on VSS; 149.96 mW | `signoff run`, power and ir |
 | pins by interface | `ce_` west, `rpt_` east, ring and scan south | `ce_` on the north edge, x 2.172 to 19.452 um, in the same order; all other pins unchanged | plan check (A), `signoff run` frozen (B) |
 | I/O budgets: A 377, 358 and 1,600 ps; B 490, 453 and 1,600 ps | met; the sign-off SDC states them and the sdc and clocks checks pass | met; its SDC states them and `make revb-budgets` holds it to them, while the sign-off sdc check holds these ports to revision A's budgets (open, below) | `signoff run`, sdc; `make revb-budgets` |
 | full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 98 ring flops, all flushed on the final netlist | all sixteen flushed on its final netlist by `make revb-checks`; equiv proves its netlist equal to revision A's | `make final-checks`; `signoff run` equiv |
 | function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv, crossings and LVS pass | the same checks pass, and equiv proves it equal to revision A's netlist | `signoff run` |
-| revision B: at most 1,500 cells added, resized or moved | | 181: 0 added, 0 resized, 181 moved | `signoff run`, goals |
+| revision B: at most 1,500 cells added, resized or moved | | 182: 0 added, 1 resized (a threshold-voltage swap), 181 moved | `signoff run`, goals |
 | revision B: clock tree, logic, outline and other pins frozen | | no change outside the 181 excepted `ce_` pins | `signoff run`, frozen |
 | revision B: every flop at revision A's place and master | | 8,819 registers, none changed | `make check-flops` |
 
 ## Release 1.0.1
 
-Release 1.0.1 was to be commit 26b795e, and it is complete for revision A only. The release run
-built revision A from a clean clone and signed it off, but revision B's ECO stopped with a crash of
-OpenROAD (runs/release_1_0_1.rst), so revision B was not built and its sign-off run did not start.
-Release 1.0 (c3ecd19, runs/release_1.rst) is still the last release in which both revisions are
-signed off. Commit 26b795e keeps the RTL of 5bb8023 and changes the hand-off and the flow:
+Release 1.0.1 is commit f9186e9. Its release run (above) built and signed off both revisions, and
+`signoff run --release` on that build folder, from another clone of f9186e9, passed on both:
+`SIGNOFF PASS winchcombe: 29 passed` with `record 17 of 17 items passed`, and
+`SIGNOFF PASS winchcombe_revb: 30 passed` with `record 18 of 18 items passed`. The RTL is still
+that of 5bb8023. Against release 1.0 (c3ecd19, runs/release_1.rst), release 1.0.1 changes the
+hand-off and the flow:
 
 - Each corner has a late and an early Liberty view with the sign-off derate in the arcs, and
   `make compare-views` and `make revb-compare-views` hold them to flat timing within 1 ps (runs/views.rst).
@@ -70,66 +69,56 @@ signed off. Commit 26b795e keeps the RTL of 5bb8023 and changes the hand-off and
 - `flow/floorplan.tcl` states the frozen outline, and the plan check holds it.
 - The flow SDC lowers the minimum input delays by 11 ps on `clk` and 4 ps on `ring_clk`, the early
   derate of the reference register's arrival that the flow's timer leaves out.
-- `make revb-checks` runs the scan flush, SLVT share and plan check on revision B.
+- `make revb-checks` runs the scan flush, SLVT share, plan check and load check on revision B.
 - Revision B's hand-off SDCs name revision A's reference registers.
+- The flow is repeatable: the scan stitcher deletes its tie cells in name order and removes the
+  buffers that stitching leaves driving nothing, and the timing reports take clock branches in name
+  order. `tests/netlist/check_loads.sh`, in `make final-checks` and `make revb-checks`, fails on any
+  cell but a clock-tree dummy load that drives nothing.
+- Revision B's ECO routes the block globally before its repair, takes its port registers in name
+  order, keeps the masters of registers and clock gates by dont_use instead of marking them and the
+  macros dont_touch, so that OpenROAD may buffer their inputs, repairs slew on the moved nets alone,
+  and stops if a frozen cell changed.
 
-`signoff run --release` on revision A, on the release run's build folder from another clone of
-26b795e, printed `SIGNOFF PASS winchcombe: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels, faults`. Its record check compared the figures with release 1.0's, as committed at 26b795e,
-and all 17 lay within the bounds. No release run of revision B was made.
+After the pin move the flow read +7.0 ps on `ce_valid` to the enable of `u_ingress.u_beat_gate` at SS
+(release 1.0: +20.4 ps); one threshold-voltage swap took it to +17.2 ps, and +18.4 ps once rerouted
+and extracted. Sign-off read +33.5 ps on the same path.
 
-The crash came from the resizer's first move in `eco/revb.tcl`, which calls back into a global
-router that the session had not yet run. The script now routes the block globally before its repair.
-That fix is in a commit after 26b795e, so it is not part of this release. A trial of the fixed script
-on the release run's revision A database finished, with one cell swapped and 181 moved. The flop
-check and the sign-off command's equiv and frozen checks passed on it, but revision B's views, own
-checks and full sign-off run were not run on it.
-
-A second clean run, at b721f4d (runs/release_1_0_1.rst), built revision A again with a repeatable
-stitcher and the load check: `SIGNOFF PASS winchcombe: 27 passed`, setup +20.65 ps at SS, hold
-+5.3 ps at FF, and `--release` PASS with 28. Revision B's ECO stopped at once on a lookup error in
-that commit; its fix (a7dd9b1) then stopped in the ECO's `repair_design` with RSZ-3006, which is not
-fixed. Release 1.0.1 is therefore still open, and the table above keeps its figures from the runs it
-names.
+How far rebuilds move: a second build of f9186e9 beside the release run, at the same thread counts,
+gave byte-equal databases at every stage from synthesis through revision A's finished block and
+revision B's ECO; the SPEF and GDS files differ only in their dates (runs/release_1_0_1.rst). Two
+earlier attempts at release 1.0.1 are recorded there too: 26b795e, whose revision B ECO crashed
+OpenROAD, and b721f4d, whose revision B ECO stopped on a lookup error and then, at a7dd9b1, on
+RSZ-3006 (a buffer before a dont_touch SRAM pin).
 
 ## What is closed and what is open
 
-Closed: revision A, signed off by the release 1.0.1 run, and revision B, signed off by the release
-1.0 run; the specification, interface, review and integration documents; the bit-exact reference
-model with its generated cases; the RTL at `ENGINE_LANES` = 3, frozen at commit 5bb8023; the
-testbench, whose twelve runs pass; constraints for both modes; every stage from synthesis to GDS with
-the post-route ECO stage; the hand-off views, late and early, held to flat timing within 1 ps
-(revision A's in the release 1.0.1 run, and revision B's built from release 1.0's database); a
-flow whose stages read their own SPEF without a warning; the formal proofs on the surviving mutants,
-of which the lane clock gate mutant (8) is now proved equivalent outright; and CI in 15 minutes (890
-s at 26b795e, runs/ci.rst).
+Closed: revisions A and B, both signed off by the release 1.0.1 run at f9186e9 and by
+`signoff run --release`; the specification, interface, review and integration documents; the
+bit-exact reference model with its generated cases; the RTL at `ENGINE_LANES` = 3, frozen at commit
+5bb8023; the testbench, whose twelve runs pass; constraints for both modes; every stage from
+synthesis to GDS with the post-route ECO stage, and revision B's ECO; the hand-off views of both
+revisions, late and early, held to flat timing within 1 ps; a flow whose stages read their own SPEF
+without a warning; a flow whose clean rebuilds give byte-equal databases at every stage; no cell but a
+clock-tree dummy load drives nothing; the formal proofs on the surviving mutants, of which the lane
+clock gate mutant (8) is proved equivalent outright; and CI within 20 minutes (427 s at 65b15e7, runs/ci.rst).
 
 Open:
 
-- Revision B is not built by the release 1.0.1 flow: its ECO stops with an OpenROAD crash whenever
-  its repair has a move to make (runs/release_1_0_1.rst). The fix is committed after the release commit and has been tried through
-  the ECO stage only. Revision B's own checks (`make revb-checks`) and view comparison were run on release 1.0's revision B database only, where
-  they passed (runs/own_checks.rst, runs/views.rst).
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
   (377 and 358 ps) and does not apply revision B's entries of 490 and 453 ps. A layout run with
   480 ps on the `ce_` inputs passed its sdc check (runs/revb.rst). This stands as a `tool:` row in
   `signoff/pending`, and `tests/budget/revb_budgets.sh` (`make revb-budgets`) holds revision B's
-  SDC to its budgets in its place. It fails on the 480 ps copy. Revision B's sign-off run did not
-  start in the release 1.0.1 run. `signoff run signoff/winchcombe_revb.toml --only sdc` with signoff
-  1.6d on release 1.0's revision B passed 21 of 21 items, but 490 ps meets both budgets and its items
-  do not name the budget compared, so the row stays.
+  SDC to its budgets in its place. It fails on the 480 ps copy. Revision B's sign-off run in the release
+  1.0.1 run passed its sdc check (21 of 21 items), but 490 ps meets both budgets and its items do
+  not name the budget compared, so the row stays.
 - The gated clock branches are balanced within 15 ps at the clock tree stage, but the stage's own
-  repair afterwards moves the `u_ingress.u_beat_gate` branch later (+3.4 to +14.7 ps in this run,
-  +21.2 ps in release 1.0). After routing it lay +18.1 ps from the free branch, inside the 25 ps that
-  the route and ECO reports are held to, where release 1.0's lay +26.3 ps. A second balance after the
+  repair afterwards moves the `u_ingress.u_beat_gate` branch later. After routing it lay +18.2 ps
+  from the free branch in the release 1.0.1 run, inside the 25 ps that the route and ECO reports are
+  held to, where release 1.0's lay +26.3 ps. A second balance after the
   repair would close it at the cause, but moving a late gate up the tree takes 30 to 40 ps off the
-  `ce_` capture clock, more than revision B's `ce_` setup slack in the flow (+23.7 ps in release 1.0,
-  +10.1 ps in the trial of the fixed ECO), so it is not done.
-- Clean rebuilds at b721f4d were byte-equal through the clock tree stage and the route stage's global
-  route and repair, and the detailed router's first pass matched (25,894 violations); later stages
-  were not compared (runs/release_1_0_1.rst). The stitcher's tie cells are now taken in name order.
-- Revision B's ECO on a b721f4d database stops in `repair_design` (RSZ-3006, a buffer before a
-  dont_touch SRAM pin on a net outside the moved ones); not traced or fixed.
+  `ce_` capture clock, more than revision B's `ce_` setup slack in the flow (+18.4 ps in release
+  1.0.1, +23.7 ps in release 1.0), so it is not done.
 - The early Liberty views keep `write_timing_model`'s output transitions, which come from the latest
   arrival.
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
@@ -144,7 +133,11 @@ Open:
   behaviour from its model. `core_start` is now a k-induction over 12 cycles, not a bounded run.
 - Sign-off's equivalence check compares the revisions with `scan_en` and `test_mode` at 0 and leaves
   the scan outputs out. Revision B's chains are covered by the scan flush of its own netlist instead.
-- `make -k -j3 signoff` took 3 hours 41 minutes at 26b795e without revision B, and 4 hours 25 minutes at c3ecd19 with it, on this 15-core machine.
+- The flow's and sign-off's slack on revision B's `ce_valid` path differ by 15.1 ps (+18.4 against
+  +33.5 ps); each launches the input from its own reference register's clock arrival, and the
+  difference was not broken down further.
+- `make -k -j3 signoff` took 3 hours 0 minutes at f9186e9 for both revisions, with a second build
+  sharing the 15-core machine, and 4 hours 25 minutes at c3ecd19.
 
 ## Building and testing
 
@@ -155,7 +148,7 @@ Only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (12 minutes at b230064, runs/ci.rst) |
+| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (427 s at 65b15e7, runs/ci.rst) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
