@@ -273,5 +273,6 @@ Reset and test
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is released inside the block
 through its own two-flop synchronizer. ``test_mode`` must be held at 0 in functional operation, since it
 bypasses both synchronizers. The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
-``scan_en`` is 1. Chains 0 to 14 hold the core flops and chain 15 the ring flops. Each chain inverts
+``scan_en`` is 1. Chains 0 to 14 hold the core flops and chain 15 the ring flops. The synchronizer
+flops and ``u_cfg_sync.req_q``, which the ring reset clears asynchronously, are on no chain. Each chain inverts
 its data once per flop, because the kit's scan flop has only an inverted output.

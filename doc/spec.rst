@@ -767,8 +767,10 @@ its 4-phase request and acknowledge, the core's ``loaded`` bit, and the core's b
 go through ``sync_2ff``.
 
 Each reset port goes through its own ``reset_sync`` (two flops, asynchronous assertion, release on the
-second clock edge). Every other flop has a synchronous reset from the synchronizer's output, which
-lets it be a scan flop. ``ce_ready`` and ``rpt_valid`` are ANDed with the core synchronizer's output,
+second clock edge). Every other flop but one has a synchronous reset from the synchronizer's output,
+which lets it be a scan flop. The one is ``cfg_sync``'s request ``req_q``, which the ring
+synchronizer's output clears asynchronously, so that a ring reset withdraws the request from the core
+as soon as ``ring_rst_n`` falls. No snapshot is taken while that output is low. ``ce_ready`` and ``rpt_valid`` are ANDed with the core synchronizer's output,
 and ``ring_in_ready`` and ``ring_out_valid`` with the ring one's. Because these outputs fall as soon as
 the reset port falls, no port takes a transfer in the edge where its reset arrives.
 
@@ -798,8 +800,8 @@ Test
 ====
 
 The flow replaces the flops with ``SDFH`` scan flops and stitches 16 chains by location. The reset
-synchronizers keep their asynchronous-reset flops, and the synchronizer stages stay plain flops off
-the chains. Chain 15 holds the ring-domain flops, and chains 0 to 14 hold the core flops, balanced to
+synchronizers and ``cfg_sync``'s ``req_q`` keep their asynchronous-reset flops, since the kit has no
+scan flop with a clear, and they and the synchronizer stages stay plain flops off the chains. Chain 15 holds the ring-domain flops, and chains 0 to 14 hold the core flops, balanced to
 within one flop of each other. The shift mode runs both clocks at 10 ns with ``scan_en`` = 1 and
 ``test_mode`` = 1, and the scan ports have a budget of 3 ns in that mode.
 

@@ -17,6 +17,11 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# Flops with an asynchronous clear stay plain too: the kit has no scan flop
+# with a clear. The configuration request is cleared at once by the ring
+# reset (the specification's Clocks and resets section).
+set async_clear_flops [dict create u_cfg_sync.req_q 1]
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap to SDFH
@@ -76,9 +81,17 @@ puts "scan: $swapped flops swapped, [llength $plain] plain flops left"
 
 foreach line $plain {
   set name [string map {\\ {}} [lindex $line 0]]
-  if {![dict exists $synchronizers $name]} {
-    error "flop $name is neither a scan flop nor a synchronizer stage"
+  if {[dict exists $async_clear_flops $name]} {
+    if {![string match DFFASRHQN* [lindex $line 1]]} {
+      error "flop $name should have an asynchronous clear, found [lindex $line 1]"
+    }
+    dict unset async_clear_flops $name
+  } elseif {![dict exists $synchronizers $name]} {
+    error "flop $name is neither a scan flop, a synchronizer stage nor a listed flop with an asynchronous clear"
   }
+}
+if {[dict size $async_clear_flops] > 0} {
+  error "listed flops with an asynchronous clear not found: [dict keys $async_clear_flops]"
 }
 
 global_connect

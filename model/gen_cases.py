@@ -58,6 +58,9 @@ class Stimulus:
     def reset_ring(self):
         self.lines.append("reset_ring")
 
+    def reset_both(self, overlap_ps, phase_ps):
+        self.lines.append("reset_both %d %d" % (overlap_ps, phase_ps))
+
     def text(self):
         return "\n".join(self.lines + ["end"]) + "\n"
 
@@ -509,11 +512,38 @@ def case_reset_ring():
     paths = random_paths(rng, layout, 3)
     stimulus.cfg(config)
     stimulus.occasion([random_vector(rng, layout, paths, prb, prb % 2) for prb in (0, 5, 6, 11, 2)])
+    reports = model.run_commands(model.parse_stimulus(stimulus.text()))
+    overlaps = reset_both_sweep(stimulus, len(reports[-1].beats))
 
     def check(reports):
-        require([report.beats[0][2] >> 46 & 3 for report in reports] == [1, 0], "reset_ring layouts")
-        require([report.beats[0][2] >> 48 for report in reports] == [0, 1], "reset_ring counts")
+        require(len(reports) == 2 + len(overlaps), "reset_ring reports")
+        require([report.beats[0][2] >> 46 & 3 for report in reports[:2]] == [1, 0], "reset_ring layouts")
+        require([report.beats[0][2] >> 48 for report in reports[:2]] == [0, 1], "reset_ring counts")
+        # after both resets: layout 0, nine subbands, count 0
+        require(all(report.beats[0][2] >> 42 == 9 for report in reports[2:]), "reset_ring defaults after both resets")
     return stimulus, check
+
+
+def reset_both_sweep(stimulus, pending_beats):
+    # The interface document's Resets table, row "both, overlapping in any order": the ring
+    # reset falls while the ring side is sending the configuration again to a core in reset,
+    # from 1 ps to 2 ns before rst_n rises, at a random phase. COMMIT must read 0 afterwards,
+    # and the occasion that follows must use the default configuration. Returns the overlaps.
+    rng = random.Random(1012)
+    committed = model.Config(2, 3, 0, 0)
+    layout = model.Layout(0)
+    paths = random_paths(rng, layout, 3)
+    overlaps = [1] + list(range(100, 2001, 100))
+    stimulus.wait_report_beats(pending_beats)
+    for overlap_ps in overlaps:
+        stimulus.cfg(committed)
+        stimulus.comment("both resets, overlapping by %d ps" % overlap_ps)
+        stimulus.reset_both(overlap_ps, rng.randrange(4000))
+        stimulus.occasion([random_vector(rng, layout, paths, rng.randrange(36), rng.randrange(2))])
+        reports = model.run_commands(model.parse_stimulus(stimulus.text()))
+        stimulus.wait_report_beats(len(reports[-1].beats))
+    stimulus.cfg(committed)
+    return overlaps
 
 
 def case_malformed():

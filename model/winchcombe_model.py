@@ -551,6 +551,15 @@ class Core:
     def reset_ring(self):
         self.snapshot_valid = False
 
+    def reset_both(self):
+        # Both resets overlap: the snapshot is invalid, nothing is sent again, and the core runs
+        # with the default configuration until the next commit.
+        if self.pending is not None:
+            raise ValueError("reset_both while a report may be in flight")
+        self.committed = DEFAULT_CONFIG
+        self.snapshot_valid = False
+        self.reset_state(DEFAULT_CONFIG)
+
     def wait_report_beats(self, count):
         if self.pending is None or not 1 <= count <= len(self.pending.beats):
             raise ValueError("wait_report_beats %d with no such report beat pending" % count)
@@ -668,6 +677,11 @@ def parse_command(words):
         return name, int(arguments[0])
     if name in ("reset_core", "reset_ring", "end") and not arguments:
         return name, None
+    if name == "reset_both":
+        # overlap of the two resets and the phase of their start, in ps; only the testbench uses them
+        if len(arguments) != 2 or not 1 <= int(arguments[0]) <= 4000 or not 0 <= int(arguments[1]) < 4000:
+            raise ValueError("bad reset_both")
+        return name, (int(arguments[0]), int(arguments[1]))
     raise ValueError("unknown command")
 
 
@@ -684,6 +698,8 @@ def run_commands(commands):
             core.reset_core()
         elif name == "reset_ring":
             core.reset_ring()
+        elif name == "reset_both":
+            core.reset_both()
         elif name == "end":
             core.end()
     return core.reports

@@ -2,7 +2,8 @@
 // a four-phase req/ack handshake in which the core copies it into its received copy, and the snapshot
 // only changes while req and the synchronized ack are both low. When the core comes out of reset
 // unloaded the ring side sends the last snapshot again, and an occasion start moves the received copy
-// into the active copy that the rest of the core uses.
+// into the active copy that the rest of the core uses. req is cleared asynchronously by the ring
+// reset, so a request that the ring reset withdraws never reaches the core after the reset port falls.
 module cfg_sync (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,20 +38,26 @@ module cfg_sync (
   logic        send_again;
 
   assign handshake_idle = !req_q & !ack_ring;
-  assign send_new = (commit | again_q) & handshake_idle;
+  // The asynchronous clear lowers req before the ring side's other flops are reset, so nothing is
+  // sent while the ring reset is low: the snapshot cannot change under a core that still sees req.
+  assign send_new = (commit | again_q) & handshake_idle & ring_rst_n;
   assign send_again = !commit & !again_q & handshake_idle & snapshot_valid_q & !ring_core_loaded;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      req_q <= 1'b0;
+    end else if (send_new | send_again) begin
+      req_q <= 1'b1;
+    end else if (ack_ring) begin
+      req_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      req_q <= 1'b0;
       again_q <= 1'b0;
       snapshot_valid_q <= 1'b0;
     end else begin
-      if (send_new | send_again) begin
-        req_q <= 1'b1;
-      end else if (ack_ring) begin
-        req_q <= 1'b0;
-      end
       if (send_new) begin
         again_q <= 1'b0;
       end else if (commit) begin

@@ -35,7 +35,7 @@ reason = "scan flops and chains are added after synthesis, and the scan ports ar
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sync.req_q"]
-reason = "configuration request, a level held until the core acknowledges it"
+reason = "configuration request, a level held until the core acknowledges it or the ring reset clears it; the ring reset clears it asynchronously, so it is withdrawn as soon as the reset port falls"
 
 [[crossing]]
 scheme = "qualified"

@@ -29,6 +29,7 @@ module winchcombe_tb;
   localparam int COMMAND_RESET_CORE = 4;
   localparam int COMMAND_RESET_RING = 5;
   localparam int COMMAND_END = 6;
+  localparam int COMMAND_RESET_BOTH = 7;
 
   // ports
   logic clk = 1'b0;
@@ -183,6 +184,7 @@ module winchcombe_tb;
     logic [3:0] exponent;
     logic [159:0] data;
     longint count;
+    int phase_ps;
     logic [15:0] cfg_value;
   } command_t;
 
@@ -297,6 +299,12 @@ module winchcombe_tb;
       end else if (tokens[0] == "reset_ring") begin
         expect_fields(1);
         command.kind = COMMAND_RESET_RING;
+      end else if (tokens[0] == "reset_both") begin
+        expect_fields(3);
+        command.kind = COMMAND_RESET_BOTH;
+        command.count = decimal(1, RING_PERIOD_PS);
+        command.phase_ps = int'(decimal(2, RING_PERIOD_PS - 1));
+        if (command.count < 1) fail($sformatf("%s: the overlap must be at least 1 ps", parse_place));
       end else if (tokens[0] == "end") begin
         expect_fields(1);
         command.kind = COMMAND_END;
@@ -821,6 +829,33 @@ module winchcombe_tb;
     ring_thread_busy = 1'b0;
   endtask
 
+  // Both resets, overlapping by overlap_ps. rst_n stays low until COMMIT shows the ring side sending
+  // the configuration again, and after phase_ps more ring_rst_n falls overlap_ps before rst_n rises.
+  // ring_rst_n rises 8 ns after rst_n. Nothing may be sent again: COMMIT must read 0 once the ring
+  // has had 20 cycles, and the next occasion must use the default configuration (expected.txt).
+  task automatic reset_both_overlapping(int overlap_ps, int phase_ps);
+    ce_valid = 1'b0;
+    report_limit = -1;
+    @(negedge clk);
+    #((clk_low_ps - reset_lead_ps) * 1ps);
+    rst_n = 1'b0;
+    if (verbose) $display("clk edge %0d: core reset asserted", edge_count + 1);
+    note_core_reset();
+    wait_resend_pending();
+    #(phase_ps * 1ps);
+    ring_rst_n = 1'b0;
+    #(overlap_ps * 1ps);
+    rst_n = 1'b1;
+    if (verbose) $display("clk edge %0d: core reset released %0d ps after the ring reset fell", edge_count + 1, overlap_ps);
+    #(8000 * 1ps);
+    ring_rst_n = 1'b1;
+    committed_cfg = CFG_DEFAULT;
+    repeat (20) @(negedge ring_clk);
+    ring_expect(ADDRESS_COMMIT, 16'h0003, 16'h0000);
+    ring_expect(ADDRESS_CFG, 16'hFFFF, CFG_DEFAULT);
+    @(negedge clk);
+  endtask
+
   task automatic wait_ring_thread();
     while (ring_thread_busy) @(negedge clk);
   endtask
@@ -875,6 +910,10 @@ module winchcombe_tb;
         COMMAND_RESET_CORE: begin
           wait_ring_thread();
           reset_core_in_traffic();
+        end
+        COMMAND_RESET_BOTH: begin
+          wait_ring_thread();
+          reset_both_overlapping(int'(command.count), command.phase_ps);
         end
         COMMAND_RESET_RING: begin
           wait_ring_thread();

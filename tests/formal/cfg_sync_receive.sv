@@ -1,4 +1,5 @@
-// cfg_sync against a copy whose receive ignores ack_q, on both clocks of the block
+// cfg_sync against a copy whose receive ignores ack_q, on both clocks of the block. The ring reset
+// reaches both copies through reset_sync, as in the block, since req_q has an asynchronous clear.
 module cfg_sync_receive (
   input logic        clk,
   input logic        rst_n,
@@ -17,9 +18,14 @@ module cfg_sync_receive (
 
   logic [23:0] original;
   logic [23:0] mutant;
+  logic        ring_core_rst_n;
+
+  reset_sync u_ring_reset (
+    .clk(ring_clk), .rst_n_in(ring_rst_n), .test_mode(1'b0), .rst_n_out(ring_core_rst_n)
+  );
 
   cfg_sync u_original (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .ring_clk(ring_clk), .ring_rst_n(ring_core_rst_n),
     .commit(commit), .cfg_value(cfg_value), .transfer_pending(original[0]),
     .ring_core_loaded(original[1]), .ring_core_busy(original[2]), .occ_start(occ_start),
     .core_busy(core_busy), .cfg_layout(original[4:3]), .cfg_num_subbands(original[8:5]),
@@ -27,7 +33,7 @@ module cfg_sync_receive (
   );
 
   cfg_sync_mutant u_mutant (
-    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .ring_clk(ring_clk), .ring_rst_n(ring_core_rst_n),
     .commit(commit), .cfg_value(cfg_value), .transfer_pending(mutant[0]),
     .ring_core_loaded(mutant[1]), .ring_core_busy(mutant[2]), .occ_start(occ_start),
     .core_busy(core_busy), .cfg_layout(mutant[4:3]), .cfg_num_subbands(mutant[8:5]),

@@ -113,7 +113,7 @@ icg=$root/tb/models/icg_model.v
 # cfg_sync: receive with ack_q stuck at 0
 mutate rtl/cfg_sync.sv cfg_sync "$out/cfg_sync_mutant.sv" \
   "assign receive = req_core & !ack_q;" "assign receive = req_core;"
-prove cfg_sync_receive verilog $rtl/cfg_sync.sv $rtl/sync_2ff.sv $rtl/clock_gate.sv $icg \
+prove cfg_sync_receive verilog $rtl/cfg_sync.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $rtl/clock_gate.sv $icg \
   $out/cfg_sync_mutant.sv $formal/cfg_sync_receive.sv
 
 # bank_array: row 0 bank 5 read enable without its reset
