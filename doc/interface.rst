@@ -4,7 +4,8 @@ Winchcombe-CSI interface
 
 The block has two valid/ready streams in the core clock, channel estimates in (``ce_``) and reports out
 (``rpt_``), and one register ring in its own clock (``ring_in_`` and ``ring_out_``). A transfer takes
-place on a rising edge of the port's clock where its valid and ready are both 1. The block's outputs
+place on a rising edge of the port's clock where its valid and ready are both 1. A source may withdraw
+valid, or change the data, before a transfer takes place. The block's outputs
 hold valid and data until the transfer, except when the reset behind them arrives. Every ready and
 valid that the block drives comes from a flop, gated only by its domain's reset synchronizer, so none
 of them depends on an input in the same cycle.
@@ -279,8 +280,8 @@ starts an occasion, which means that
 
 While the occasion is open, beats assemble into vectors and each complete vector makes its pass. The
 beat with ``ce_last`` = 1 ends the occasion, whether or not it completes a vector. From that beat on
-``ce_ready`` stays low until the report's last beat is accepted, and it rises again in the third cycle
-after that. The engine starts once the last pass has finished, and the report follows.
+``ce_ready`` stays low until the report's last beat is accepted. ``ce_ready`` is 1 again at the third
+rising edge of ``clk`` after the edge that accepts the report's last beat. The engine starts once the last pass has finished, and the report follows.
 
 ``ce_ready`` may also be low in any other cycle. For example it is low for one cycle after each beat
 with ``ce_first`` on group 0 or with ``ce_last``, and while a group 0 beat waits for the fill buffer,
@@ -481,8 +482,9 @@ Registers
 
 A read of CFG returns the bits as written. In use, a ``num_subbands`` of 0 acts as 1 and one above 9
 acts as 9, the layout code 3 acts as 0, and the subband size is ``4 << sb_shift`` PRBs. The default is
-layout (4,4), nine subbands of four PRBs and offset 0. Core busy is 1 while an occasion is open and
-while the engine or the report runs. Core loaded is 1 once the core holds a transferred
+layout (4,4), nine subbands of four PRBs and offset 0. Core busy is 1 from an occasion start until the
+last beat of its report is accepted, including the passes that finish after ``ce_last`` and the wait of
+an abandoned occasion. Core loaded is 1 once the core holds a transferred
 configuration, and 0 after a core reset until the next transfer. The ring sees both bits through
 synchronizers, up to three ``ring_clk`` cycles late.
 
@@ -491,7 +493,8 @@ Configuration transfer
 
 A write to COMMIT with no transfer pending copies CFG into a snapshot register and starts a 4-phase
 handshake. The core copies the snapshot into its received configuration and acknowledges, the ring
-side drops its request, and the core drops its acknowledge. The snapshot has no reset and is written
+side drops its request, and the core drops its acknowledge. At the rated clocks a transfer completes
+within 10 ``ring_clk`` cycles of its start. The snapshot has no reset and is written
 only while no request is up, so it never changes while the core may sample it. A COMMIT during a
 transfer is remembered, and one more transfer starts after the current one, with CFG as it is when that
 transfer starts. Several COMMITs during one transfer give one more transfer.
@@ -500,7 +503,7 @@ COMMIT bit 0 is 1 from the COMMIT write until the handshake of the last transfer
 complete, that is until the ring side sees the core's acknowledge fall. It is also 1 while a transfer
 is repeated after a core reset.
 When the ring reads bit 0 = 0 and bit 1 = 1, the core holds the committed configuration in its
-received copy. The configuration takes effect at the first occasion start after its transfer
+received copy, unless a ring reset has cut the transfer since. The configuration takes effect at the first occasion start after its transfer
 completes. A transfer that completes during an occasion changes nothing in that occasion or its report.
 A source that wants a configuration for an occasion must see the transfer completed before it sends
 the ``ce_first`` beat. If the two meet within a few cycles, the occasion uses either the old or the
@@ -510,6 +513,7 @@ Resets
 ======
 
 Each reset port acts on its own domain, and while it is low the domain's ports take no transfer.
+Each reset port must stay low for at least one cycle of its clock.
 ``ce_ready`` and ``rpt_valid`` are low during a core reset, and ``ring_in_ready`` and
 ``ring_out_valid`` during a ring reset. They fall as soon as the reset port falls, so no transfer is
 taken in the edge where a reset arrives. The synchronizer releases its domain on the second rising
@@ -527,14 +531,15 @@ after the reset ends.
        its ``rpt_last`` beat, and no further beat of it is sent. The occasion count returns to 0, the
        received and active configurations return to the defaults and core loaded to 0. The ingress is
        idle. The ring keeps working throughout, and if a configuration was committed since the last
-       ring reset, the ring side sends it again, so the next occasion uses the last committed
-       configuration.
+       ring reset, the ring side sends it again. An occasion that starts after COMMIT reads bit 0 = 0
+       and bit 1 = 1 uses it, and one that starts earlier may use the default.
    * - ring alone
      - The ring registers return to their reset values and a remembered COMMIT is forgotten. A transfer
        whose request was up may or may not reach the core's received copy, and the order is free. The
        node discards words until a header arrives. A packet being received or sent is lost.
        The core keeps its received and active configurations, and an occasion, engine run or report
-       in progress continues unchanged.
+       in progress continues unchanged. A source that needs the configuration commits again after a
+       ring reset.
    * - both, overlapping in any order
      - Both of the above, except that nothing is sent again. The core uses the default configuration
        until the next COMMIT.

@@ -762,7 +762,8 @@ Clocks and resets
 =================
 
 ``clk`` clocks everything but the ring node and the ring side of ``cfg_sync``, which use ``ring_clk``.
-The two clocks are asynchronous. Only three things cross between them: the configuration snapshot with
+The two clocks are asynchronous. Either clock may run slower than its rated period, as long as ``clk``
+stays faster than ``ring_clk``, and ``ring_clk`` may stop between packets. Only three things cross between them: the configuration snapshot with
 its 4-phase request and acknowledge, the core's ``loaded`` bit, and the core's busy bit. The single bits
 go through ``sync_2ff``.
 
