@@ -83,7 +83,7 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash
 	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/route.tcl,$(FLOW_DIR)/5_cts.odb,$@,6_route)
 
 # Post-route ECO on extracted parasitics
-$(eval $(call stage_hash,6_eco,$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(SETUP) flow/eco.tcl flow/timing_reports.tcl sdc/flow.sdc,))
+$(eval $(call stage_hash,6_eco,$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(SETUP) flow/eco.tcl flow/eco_route.tcl flow/timing_reports.tcl sdc/flow.sdc,))
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.hash
 	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/eco.tcl,$(FLOW_DIR)/6_route.odb,$@,6_eco)
 	@head -n 3 $(REPORT_DIR)/eco_cells.rpt
@@ -258,7 +258,7 @@ REVB_SPEF ?= $(FLOW_DIR)/7_finish.spef
 $(REVB_DIR):
 	mkdir -p $@
 
-$(eval $(call stage_hash,revb/revb,$(FLOW_DIR)/7_finish.odb $(REVB_SPEF) $(SETUP) eco/revb.tcl eco/merge_spef.py flow/timing_reports.tcl sdc/flow.sdc flow/stream.py,))
+$(eval $(call stage_hash,revb/revb,$(FLOW_DIR)/7_finish.odb $(REVB_SPEF) $(SETUP) eco/revb.tcl flow/eco_route.tcl eco/merge_spef.py flow/timing_reports.tcl sdc/flow.sdc flow/stream.py,))
 $(FLOW_DIR)/revb/revb.hash: $(FLOW_DIR)/7_finish.odb $(REVB_SPEF) | $(REVB_DIR)
 $(REVB_DIR)/revb.odb: $(FLOW_DIR)/revb/revb.hash
 	SPEF=$(REVB_SPEF) THREADS=$(ROUTE_THREADS) \

@@ -186,16 +186,13 @@ puts "nets without wires after the incremental route, routed again: $unwired"
 # Detailed route of the touched nets
 # In a new session the detailed router routes every net that has a guide,
 # over the wires already there, which gave millions of shorts. Only the
-# touched nets keep their guides.
-dict for {name net} $pins_before {
-  if {![dict exists $touched_nets $name]} {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      $net clearGuides
-    }
-  }
-}
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+# touched nets keep their guides, and the router may not run past its first
+# optimization iteration on them: at cf06aa4 its second stopped with
+# DRT-1231 (a scan flop's SE pin without an access point) on an untouched
+# scan-enable net in its window. If violations are left after that, the
+# whole block is routed again (flow/eco_route.tcl).
+source flow/eco_route.tcl
+eco_detailed_route $block $touched_nets $report_dir/eco_drc
 elapsed detailed_route
 
 # The database is written before extraction, which drops the router's patch
