@@ -7,14 +7,15 @@
 # router runs iterations 0 and 1 only: from iteration 2 on it rips up every
 # net in its window, and it stops with DRT-1231 on a net without guides
 # (cf06aa4's post-route ECO, on an untouched scan-enable net). If
-# violations are left, the block is routed again whole: every net gets back
-# the guides that it had before, loses its wires, and the router runs all
-# its iterations. Rerouting only the nets near the violations, with the
-# same cap, did not converge (1,318 nets gave 177 violations, VSS among
-# them). A net with wires and no guides to get back stops the procedure, as
-# do violations after the whole route. PREFIX_touched.rpt and
-# PREFIX_whole.rpt hold the two routes' violations. Returns the route that
-# stood: touched or whole.
+# violations are left, the block is routed again from scratch, as the route
+# stage routes it: every net loses its wires and guides, the global router
+# runs on the whole block and the detailed router runs all its iterations.
+# On cf06aa4's routed block the 7 violations left on the touched nets stayed
+# at the same places through 64 iterations of a detailed route of the whole
+# block on the guides that the nets had, and rerouting only the nets near
+# them did not converge. Violations after the route from scratch stop the
+# procedure. PREFIX_touched.rpt and PREFIX_whole.rpt hold the two routes'
+# violations. Returns the route that stood: touched or whole.
 
 proc eco_drc_nets {file} {
   set names [dict create]
@@ -44,22 +45,6 @@ proc eco_drc_nets {file} {
 }
 
 proc eco_detailed_route {block touched prefix} {
-  # guides of every net, as the session found them
-  set saved [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    dict set saved [$net getName] $guides
-  }
-
   # the touched nets alone
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
@@ -75,37 +60,25 @@ proc eco_detailed_route {block touched prefix} {
     return touched
   }
 
-  # the whole block
+  # the whole block from scratch
   set nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
-    set name [$net getName]
-    set guides [expr {[dict exists $saved $name] ? [dict get $saved $name] : {}}]
     if {[$net getWire] ne "NULL"} {
-      if {[llength $guides] == 0 && ![dict exists $touched $name]} {
-        error "eco route: net $name has wires and no guides to route it again"
-      }
       odb::dbWire_destroy [$net getWire]
-    }
-    if {[dict exists $touched $name]} {
-      continue
-    }
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested term jumper
-      set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $created setIsConnectedToTerm $term
-      $created setIsJumper $jumper
-    }
-    if {[llength $guides] > 0} {
       incr nets
     }
+    $net clearGuides
   }
-  puts "eco route: the whole block again, [expr {$nets + [dict size $touched]}] nets"
+  puts "eco route: the whole block from scratch, $nets nets lost their wires"
+  global_route -allow_congestion
+  # The first call's iteration cap stays set in the session (a whole route
+  # on cf06aa4's block stopped after iteration 1 with 4,025 violations), so
+  # this call sets a cap of 64; the route stage's router converged after 5.
   set report ${prefix}_whole.rpt
-  detailed_route -output_drc $report -verbose 1
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
   lassign [eco_drc_nets $report] count names
   puts "eco route: $count violations on the whole block"
   if {$count > 0} {
