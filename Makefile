@@ -258,7 +258,7 @@ REVB_SPEF ?= $(FLOW_DIR)/7_finish.spef
 $(REVB_DIR):
 	mkdir -p $@
 
-$(eval $(call stage_hash,revb/revb,$(FLOW_DIR)/7_finish.odb $(REVB_SPEF) $(SETUP) eco/revb.tcl flow/eco_route.tcl eco/merge_spef.py flow/timing_reports.tcl sdc/flow.sdc flow/stream.py,))
+$(eval $(call stage_hash,revb/revb,$(FLOW_DIR)/7_finish.odb $(REVB_SPEF) $(SETUP) eco/revb.tcl eco/merge_spef.py flow/timing_reports.tcl sdc/flow.sdc flow/stream.py,))
 $(FLOW_DIR)/revb/revb.hash: $(FLOW_DIR)/7_finish.odb $(REVB_SPEF) | $(REVB_DIR)
 $(REVB_DIR)/revb.odb: $(FLOW_DIR)/revb/revb.hash
 	SPEF=$(REVB_SPEF) THREADS=$(ROUTE_THREADS) \

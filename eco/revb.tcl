@@ -528,10 +528,13 @@ elapsed global_route
 # Detailed route of the touched nets
 # In a new session the detailed router routes every net that has a guide,
 # over the wires already there, which gave millions of shorts. Only the
-# touched nets keep their guides, and the router runs as in the post-route
-# ECO (flow/eco_route.tcl).
-source flow/eco_route.tcl
-eco_detailed_route $block $touched_nets $report_dir/revb_drc
+# touched nets keep their guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+    $net clearGuides
+  }
+}
+detailed_route -output_drc $report_dir/revb_drc.rpt -verbose 1
 elapsed detailed_route
 
 # Fill

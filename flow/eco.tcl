@@ -190,7 +190,8 @@ puts "nets without wires after the incremental route, routed again: $unwired"
 # optimization iteration on them: at cf06aa4 its second stopped with
 # DRT-1231 (a scan flop's SE pin without an access point) on an untouched
 # scan-enable net in its window. If violations are left after that, the
-# whole block is routed again from scratch (flow/eco_route.tcl).
+# whole block is routed again from scratch, and violations after that stop
+# the stage (flow/eco_route.tcl).
 source flow/eco_route.tcl
 eco_detailed_route $block $touched_nets $report_dir/eco_drc
 elapsed detailed_route

@@ -1,5 +1,5 @@
-# Detailed routing of an ECO's touched nets in a new session, shared by the
-# post-route ECO (flow/eco.tcl) and revision B's ECO (eco/revb.tcl).
+# Detailed routing of the post-route ECO's touched nets (flow/eco.tcl) in a
+# new session.
 #
 # eco_detailed_route BLOCK TOUCHED PREFIX: TOUCHED is a dict of net name to
 # dbNet, the nets whose wires are gone and which are routed again. Every
@@ -9,13 +9,13 @@
 # (cf06aa4's post-route ECO, on an untouched scan-enable net). If
 # violations are left, the block is routed again from scratch, as the route
 # stage routes it: every net loses its wires and guides, the global router
-# runs on the whole block and the detailed router runs all its iterations.
-# On cf06aa4's routed block the 7 violations left on the touched nets stayed
-# at the same places through 64 iterations of a detailed route of the whole
-# block on the guides that the nets had, and rerouting only the nets near
-# them did not converge. Violations after the route from scratch stop the
-# procedure. PREFIX_touched.rpt and PREFIX_whole.rpt hold the two routes'
-# violations. Returns the route that stood: touched or whole.
+# runs on the whole block and the detailed router runs up to 64 iterations.
+# Violations after that stop the procedure. PREFIX_touched.rpt and
+# PREFIX_whole.rpt hold the two routes' violations. Returns the route that
+# stood: touched or whole.
+#
+# On the ECO of cf06aa4's routed block both routes left the same 7 shorts at
+# the same places (runs/reset_overlap.rst), so the stage stops there.
 
 proc eco_drc_nets {file} {
   set names [dict create]
