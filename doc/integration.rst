@@ -7,6 +7,10 @@ only in where the channel-estimate pins sit and in the port budgets they are sig
 gives what the chip needs to place, feed, clock and time the block. Ports and protocols are in the
 interface document.
 
+The views and figures in this note are those of release 1.0.1 (commit f9186e9, and the earlier runs
+that it names), built from the RTL of 5bb8023. The RTL now carries the mend of cf06aa4 for both
+resets overlapping, and no layout of it is signed off yet; where the two differ, this note says so.
+
 Outline and views
 =================
 
@@ -274,5 +278,7 @@ Reset and test
 through its own two-flop synchronizer. ``test_mode`` must be held at 0 in functional operation, since it
 bypasses both synchronizers. The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
 ``scan_en`` is 1. Chains 0 to 14 hold the core flops and chain 15 the ring flops. The synchronizer
-flops and ``u_cfg_sync.req_q``, which the ring reset clears asynchronously, are on no chain. Each chain inverts
+flops are on no chain. In the RTL of cf06aa4 neither is ``u_cfg_sync.req_q``, which the ring reset
+clears asynchronously, so chain 15 holds 97 flops; in the views of release 1.0.1 it is a scan flop
+of chain 15, which holds 98. Each chain inverts
 its data once per flop, because the kit's scan flop has only an inverted output.

@@ -1011,8 +1011,10 @@ limits, a ``[frozen]`` table and the final port budgets.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 5bb8023, the last change to ``rtl/``. Later RTL changes need a reason from a
-report, a review or a failing test. ``ENGINE_LANES`` is 3. The frozen netlist is the synthesis of that
+The RTL is frozen at commit 5bb8023. Later RTL changes need a reason from a report, a review or a
+failing test. One has been made since: cf06aa4 clears ``cfg_sync``'s ``req_q`` asynchronously from
+the ring reset (Clocks and resets), for a failing test of both resets overlapping. The outline below
+stays as derived from the frozen netlist. ``ENGINE_LANES`` is 3. The frozen netlist is the synthesis of that
 RTL by flow/synth.tcl as of commit 11f4478, which keeps the RTL's register names and state encoding:
 93,239 cells with the twenty SRAMs. By the steps of the floorplan section it gives 18,029.1 um2 to
 place (12,411.2 um2 of cells with its 8,768 flops at scan flop area, and 5,617.9 um2 of SRAM), which

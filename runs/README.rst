@@ -46,6 +46,8 @@ release_1_0_1     93,239 cells, frozen    GDS      +17.0      0.0       +5.3    
 release_1_0_1     93,239 cells, frozen    route    +3.6       0.0       +1.0      0             0        not read  not read
 release_1_0_1     93,239 cells, frozen    GDS      +20.65     0.0       +5.3      0             0        13,343    59.6%
 release_1_0_1 B   revision B ECO          GDS      +20.65     0.0       +5.4      0             0        13,343    59.6%
+reset_overlap     92,896 cells, cf06aa4   route    met        0.0       -5.8      0             0        not read  not read
+reset_overlap     92,896 cells, cf06aa4   ECO      stopped    stopped   not run   not read      7        not read  not read
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
 
 The closure_a row is the ECO trial on signoff_pass's routed database, and
@@ -70,3 +72,10 @@ and its sign-off run; revision B's ECO stopped in that run. The last three
 are the release run at f9186e9: revision A's routed block, and the sign-off
 runs of revision A and of revision B (release_1_0_1 B). ``route.png`` and
 ``route_revb.png`` now show that run's two blocks.
+
+The reset_overlap rows are the two clean runs of the mended RTL in
+reset_overlap.rst, at cf06aa4 and at 17f2bd6/512a9ff, whose databases were
+byte-equal through the route stage: the routed block (the route stage's
+extraction; the flow prints setup as met, with no figure) and the ECO, which
+left 7 shorts that no route removed and stopped both runs there. No sign-off
+run followed, and the pictures still show release 1.0.1's blocks.

@@ -114,3 +114,23 @@ measured); it was seen to fail with 2,000 cells moved onto the macros
 global route exists yet. CI's placement is not timing driven, so it differs
 from the full flow's, whose timing-driven placement also keeps the placer's
 own buffering.
+
+Runs with the mend of cf06aa4
+-----------------------------
+
+``.ci/run`` under ``env -i`` with an empty HOME on a clean clone of bc705b5
+(the mended RTL, its test and the document corrections) passed in 467 s,
+beside a layout run's clock tree stage, and on a clean clone of 6734bf6
+(the ECO routing changes) in 419 s, on an otherwise idle machine::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  coverage     3 of 3 items passed, 39 s
+   PASS  mutants      2 of 2 items passed, 276 s
+   PASS  placement    2 of 2 items passed, 11 s
+   PASS  constrained  19 of 19 items passed, 106 s
+   PASS  exceptions   3 of 3 items passed, 106 s
+   PASS  sdc          21 of 21 items passed, 106 s
+   check-loads cases: PASS (clean.v passes, dangling.v fails on clkload1 and place1)
+   real 6m58.505s
+   ci exit 0

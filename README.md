@@ -21,6 +21,10 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Targets and results
 
+The RTL in this tree carries one mend since release 1.0.1, at cf06aa4 (both resets overlapping, below),
+and that RTL has no signed-off layout: both clean runs of it stopped in the post-route ECO. The
+figures below are those of release 1.0.1, built from the RTL of 5bb8023, which has the fault.
+
 Every figure below is from one run, `make -k -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of
 commit f9186e9, release 1.0.1, with an empty build folder (runs/release_1_0_1.rst). It built
 revision A from the RTL to GDS and revision B by its ECO on that database, with both revisions'
@@ -91,27 +95,54 @@ earlier attempts at release 1.0.1 are recorded there too: 26b795e, whose revisio
 OpenROAD, and b721f4d, whose revision B ECO stopped on a lookup error and then, at a7dd9b1, on
 RSZ-3006 (a buffer before a dont_touch SRAM pin).
 
+## Both resets overlapping (after release 1.0.1)
+
+With both resets overlapping by less than about one `ring_clk` period, a core released just after
+them loaded the configuration that the ring reset had cancelled, and COMMIT read 0x0002. cf06aa4
+clears `cfg_sync`'s request `req_q` asynchronously from the ring reset synchronizer's output and
+sends no snapshot while that output is low. `req_q` has no scan twin in the kit and is on no scan
+chain (specification, Clocks and resets and Test). The `reset_ring` run now ends with a sweep of
+both resets, overlapping by 1 ps to 2 ns at random phases, after which COMMIT must read 0 and the
+next report must use the default configuration; it fails on the RTL of 5bb8023 and passes on
+cf06aa4. On cf06aa4 the twelve bench runs, the sign-off function checks (lock, design, bench,
+coverage, mutants, with the same four survivors), the crossings check on the scan-inserted
+netlist, the formal proofs, the four-state run and the model tests passed.
+
+Two clean runs of the flow on the mended RTL, at cf06aa4 and at 17f2bd6 (moved to 512a9ff before
+its ECO stage), were byte-equal through the route stage. The routed block met setup in the flow's
+timing and missed hold by 5.8 ps at FF. The post-route ECO added 41 hold buffers and swapped 27
+cells' threshold voltage. Its detailed router stopped with DRT-1231 in the first run. In the
+second, the touched nets' route and a route of the whole block from scratch both left the same 7
+shorts, six of them at the new hold buffers, so the stage stopped and neither revision was
+signed off (runs/reset_overlap.rst).
+
 ## What is closed and what is open
 
-Closed: revisions A and B, both signed off by the release 1.0.1 run at f9186e9 and by
-`signoff run --release`; the specification, interface, review and integration documents; the
-bit-exact reference model with its generated cases; the RTL at `ENGINE_LANES` = 3, frozen at commit
-5bb8023; the testbench, whose twelve runs pass; constraints for both modes; every stage from
+Closed: revisions A and B of the RTL of 5bb8023, both signed off by the release 1.0.1 run at
+f9186e9 and by `signoff run --release`; the specification, interface, review and integration
+documents; the bit-exact reference model with its generated cases; the RTL at `ENGINE_LANES` = 3,
+frozen at commit 5bb8023 with one mend at cf06aa4; the testbench, whose twelve runs pass; constraints for both modes; every stage from
 synthesis to GDS with the post-route ECO stage, and revision B's ECO; the hand-off views of both
 revisions, late and early, held to flat timing within 1 ps; a flow whose stages read their own SPEF
 without a warning; a flow whose clean rebuilds give byte-equal databases at every stage; no cell but a
 clock-tree dummy load drives nothing; the formal proofs on the surviving mutants, of which the lane
-clock gate mutant (8) is proved equivalent outright; and CI within 20 minutes (427 s at 65b15e7, runs/ci.rst).
+clock gate mutant (8) is proved equivalent outright; and CI within 20 minutes (419 s at 6734bf6, runs/ci.rst).
 
 Open:
 
+- The mended RTL of cf06aa4 has no signed-off layout. `make signoff` on this tree stops in the
+  post-route ECO (`flow/eco.tcl`, `flow/eco_route.tcl`) with 7 shorts that neither the touched nets'
+  route nor a route of the whole block from scratch removes; why the new hold buffers' places
+  leave them was not found. The delivered views and figures are release 1.0.1's, of the RTL that
+  has the fault.
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
   (377 and 358 ps) and does not apply revision B's entries of 490 and 453 ps. A layout run with
   480 ps on the `ce_` inputs passed its sdc check (runs/revb.rst). This stands as a `tool:` row in
   `signoff/pending`, and `tests/budget/revb_budgets.sh` (`make revb-budgets`) holds revision B's
   SDC to its budgets in its place. It fails on the 480 ps copy. Revision B's sign-off run in the release
   1.0.1 run passed its sdc check (21 of 21 items), but 490 ps meets both budgets and its items do
-  not name the budget compared, so the row stays.
+  not name the budget compared, so the row stays. Tried again with signoff 1.6d: an early run with
+  460 ps on the `ce_` inputs, on the placed block of cf06aa4, passed its sdc check as well.
 - The gated clock branches are balanced within 15 ps at the clock tree stage, but the stage's own
   repair afterwards moves the `u_ingress.u_beat_gate` branch later. After routing it lay +18.2 ps
   from the free branch in the release 1.0.1 run, inside the 25 ps that the route and ECO reports are
@@ -126,7 +157,7 @@ Open:
   since the kit has no layout for it. Its power and timing rest on a typical-only model, so those
   figures are estimates.
 - Mutants 6, 8, 93 and 102 survive the testbench, since none changes a port. `tests/formal/mutant_proofs.sh`
-  passes all 13 of its checks (1,024 s, tests/formal/README.rst). Mutant 102's proof still takes three
+  passed all 12 of its proofs on the RTL of cf06aa4, in about 9.5 minutes (tests/formal/README.rst). Mutant 102's proof still takes three
   facts from the RTL: the accumulation never reads the wideband set, the bank array lets an
   accumulation write win over an engine write in the same cycle, and a macro ignores its write
   address and data while its write enable is low. Mutant 6's proof takes the macro's read and write
@@ -137,7 +168,8 @@ Open:
   +33.5 ps); each launches the input from its own reference register's clock arrival, and the
   difference was not broken down further.
 - `make -k -j3 signoff` took 3 hours 0 minutes at f9186e9 for both revisions, with a second build
-  sharing the 15-core machine, and 4 hours 25 minutes at c3ecd19.
+  sharing the 15-core machine, and 4 hours 25 minutes at c3ecd19. On this tree it stops in the
+  post-route ECO, 1 hour 26 minutes after the start at cf06aa4.
 
 ## Building and testing
 
@@ -148,12 +180,12 @@ Only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (427 s at 65b15e7, runs/ci.rst) |
+| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (419 s at 6734bf6, runs/ci.rst) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
 | `make route` | clock tree and routing after placement (not part of `make test`) |
-| `make eco` | post-route repair on extracted parasitics, rerouting only the nets it touches (`flow/eco.tcl`) |
+| `make eco` | post-route repair on extracted parasitics; the nets it touches are routed with the router's first two iterations, and if violations are left the whole block is routed from scratch, and violations after that stop the stage (`flow/eco.tcl`, `flow/eco_route.tcl`) |
 | `make finish` | fill, final database, DEF, netlist, abstract LEF and GDS (`flow/stream.py`) |
 | `make views` | revision A's hand-off views: a late and an early Liberty view at each of SS, TT and FF with the sign-off derate in the arcs (one corner a session, no chip-side driver or load), SPEF, a standalone SDC per mode, pin table, GDS, LEF and netlist |
 | `make compare-views` | port slacks of the views against flat timing of the netlist and SPEF at every corner, failing on 1 ps of optimism (`tests/views/compare_views.sh`); `make revb-compare-views` for revision B |
