@@ -132,8 +132,9 @@ Open:
 
 - The mended RTL of cf06aa4 has no signed-off layout. `make signoff` on this tree stops in the
   post-route ECO (`flow/eco.tcl`, `flow/eco_route.tcl`) with 7 shorts that neither the touched nets'
-  route nor a route of the whole block from scratch removes; why the new hold buffers' places
-  leave them was not found. The delivered views and figures are release 1.0.1's, of the RTL that
+  route nor a route of the whole block from scratch removes. Six follow the ECO's new hold buffers'
+  nets wherever the legalizer puts the buffers, and one comes from a net rerouted for a
+  threshold-voltage swap; the cause was not found (runs/reset_overlap.rst). The delivered views and figures are release 1.0.1's, of the RTL that
   has the fault.
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
   (377 and 358 ps) and does not apply revision B's entries of 490 and 453 ps. A layout run with
