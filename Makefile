@@ -82,10 +82,11 @@ $(eval $(call stage_hash,6_route,$(FLOW_DIR)/5_cts.odb $(SETUP) flow/route.tcl f
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.hash
 	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/route.tcl,$(FLOW_DIR)/5_cts.odb,$@,6_route)
 
-# Post-route ECO on extracted parasitics
-$(eval $(call stage_hash,6_eco,$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(SETUP) flow/eco.tcl flow/eco_route.tcl flow/timing_reports.tcl sdc/flow.sdc,))
+# Post-route ECO on extracted parasitics, in several sessions (flow/eco.sh)
+ECO_SCRIPTS := flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_mend.tcl flow/eco_report.tcl
+$(eval $(call stage_hash,6_eco,$(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef $(SETUP) $(ECO_SCRIPTS) flow/timing_reports.tcl sdc/flow.sdc,))
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.hash
-	THREADS=$(ROUTE_THREADS) $(call run_stage,flow/eco.tcl,$(FLOW_DIR)/6_route.odb,$@,6_eco)
+	THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) flow/eco.sh $(FLOW_DIR)/6_route.odb $@
 	@head -n 3 $(REPORT_DIR)/eco_cells.rpt
 
 $(eval $(call stage_hash,7_finish,$(FLOW_DIR)/6_eco.odb $(SETUP) flow/finish.tcl flow/stream.py,))

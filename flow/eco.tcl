@@ -1,4 +1,6 @@
-# Post-route ECO: repair on extracted parasitics, incremental routing
+# Post-route ECO: repair on extracted parasitics, legalization and the
+# touched nets' detailed route (flow/eco.sh runs it; env DRC_OUT names the
+# router's violation report)
 source flow/setup.tcl
 source flow/timing_reports.tcl
 set ::clock_tree_built 1
@@ -189,39 +191,23 @@ puts "nets without wires after the incremental route, routed again: $unwired"
 # touched nets keep their guides, and the router may not run past its first
 # optimization iteration on them: at cf06aa4 its second stopped with
 # DRT-1231 (a scan flop's SE pin without an access point) on an untouched
-# scan-enable net in its window. If violations are left after that, the
-# whole block is routed again from scratch, and violations after that stop
-# the stage (flow/eco_route.tcl).
+# scan-enable net in its window. Violations left here are mended in
+# sessions of their own (flow/eco_mend.tcl), since the router keeps its
+# first call's copy of the design for the rest of a session, and the
+# routed block is extracted and reported in another (flow/eco_report.tcl);
+# flow/eco.sh runs them.
 source flow/eco_route.tcl
-eco_detailed_route $block $touched_nets $report_dir/eco_drc
+lassign [eco_route_nets $block $touched_nets $::env(DRC_OUT)] count names
+puts "eco route: [dict size $touched_nets] touched nets, $count violations, [llength $names] nets named"
 elapsed detailed_route
-
-# The database is written before extraction, which drops the router's patch
-# wires: written after it, the release run's block had 22,391 M2 minimum
-# area faults and 23,111 V1 enclosure markers.
 write_db $::env(OUT)
+set handle [open $::env(OUT).violations w]
+puts $handle $count
+close $handle
 
-# Timing after the ECO
-# The kit has one set of extraction rules, read into both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef ${base}.spef
-read_spef -corner slow ${base}.spef
-read_spef -corner fast ${base}.spef
-set after_line "after: [corner_slack slow max], [corner_slack fast min], [corner_slack slow min], [corner_slack fast max], [drv_count]"
-puts $before_line
-puts $after_line
-report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $report_dir/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_drv.rpt
-report_clock_skew -setup -scenes slow -digits 1 > $report_dir/eco_skew.rpt
-report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/eco_skew.rpt
-
+# Cells touched, for the report session
 set file [open $report_dir/eco_cells.rpt w]
 puts $file $before_line
-puts $file $after_line
 puts $file [format "cells added %d, resized %d, swapped %d, moved %d, removed %d, nets rerouted %d" \
   [llength $added] [llength $resized] [llength $swapped] [llength $moved] [llength $removed] [dict size $touched_nets]]
 foreach {kind names} [list added $added resized $resized swapped $swapped moved $moved removed $removed] {
@@ -234,9 +220,4 @@ foreach {kind names} [list added $added resized $resized swapped $swapped moved 
   }
 }
 close $file
-set file [open $report_dir/eco_branches.rpt w]
-puts $file [branch_table "Clock branches after the ECO, extracted (ps)" [collect_branches]]
-puts $file [scan_enable_report "Scan enable after the ECO, extracted"]
-close $file
-puts [exec head -n 3 $report_dir/eco_cells.rpt]
 elapsed total
