@@ -49,7 +49,7 @@ while (( count > 0 )); do
   round=$((round + 1))
   next=${base}_route$round.odb
   next_report=$report_dir/eco_drc_round$round.rpt
-  IN=$db DRC=$report OUT=$next DRC_OUT=$next_report run_session flow/eco_mend.tcl 6_eco_mend$round
+  ROUND=$round IN=$db DRC=$report OUT=$next DRC_OUT=$next_report run_session flow/eco_mend.tcl 6_eco_mend$round
   db=$next
   report=$next_report
   count=$(violations "$db")

@@ -197,7 +197,7 @@ puts "nets without wires after the incremental route, routed again: $unwired"
 # routed block is extracted and reported in another (flow/eco_report.tcl);
 # flow/eco.sh runs them.
 source flow/eco_route.tcl
-lassign [eco_route_nets $block $touched_nets $::env(DRC_OUT)] count names
+lassign [eco_route_nets $block $touched_nets $::env(DRC_OUT) 1] count names
 puts "eco route: [dict size $touched_nets] touched nets, $count violations, [llength $names] nets named"
 elapsed detailed_route
 write_db $::env(OUT)

@@ -2,11 +2,17 @@
 # its own (flow/eco.sh).
 #
 # Reads env IN, a routed database, and env DRC, the detailed router's
-# violations on it. Every signal net that a violation names loses its
-# wires and is routed again: globally, then in detail on its own guides,
-# while every other net keeps its wires and loses its guides. Writes env OUT
-# and the router's violations to env DRC_OUT, and their count to
-# OUT.violations.
+# violations on it; env ROUND is the round's number, from 1. Every signal
+# net that a violation names loses its wires and is routed again: globally,
+# then in detail on its own guides, while every other net keeps its wires
+# and loses its guides. Writes env OUT and the router's violations to env
+# DRC_OUT, and their count to OUT.violations.
+#
+# The first round's router stops after iteration 1, as the touched nets'
+# route does; later rounds run to iteration 3. On cf06aa4's ECO the first
+# round left 2 cut-spacing faults between two V5 cuts of one SRAM output
+# net, and three more rounds that stopped after iteration 1 routed that net
+# the same way each time; a round to iteration 3 removed them.
 #
 # The touched nets' route leaves shorts where the access point that the
 # router chose for a pin of a touched net lies under a wire of an untouched
@@ -59,7 +65,8 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -allow_congestion
 
-lassign [eco_route_nets $block $nets $::env(DRC_OUT)] count names
+set last [expr {$::env(ROUND) == 1 ? 1 : 3}]
+lassign [eco_route_nets $block $nets $::env(DRC_OUT) $last] count names
 puts "eco mend: $count violations left, [llength $names] nets named"
 write_db $::env(OUT)
 set handle [open $::env(OUT).violations w]

@@ -31,21 +31,23 @@ proc eco_drc_nets {file} {
   return [list $count [dict keys $names] $boxes]
 }
 
-# eco_route_nets BLOCK NETS REPORT: NETS is a dict of net name to dbNet,
-# nets without wires and with guides. Every other net loses its guides, so
-# the router leaves its wires alone, and the router runs iterations 0 and 1
-# only: from iteration 2 on it rips up every net in its window, and it
-# stopped with DRT-1231 on a net without guides (cf06aa4's post-route ECO,
-# on an untouched scan-enable net). Writes the violations to REPORT and
-# returns them as eco_drc_nets does.
-proc eco_route_nets {block nets report} {
+# eco_route_nets BLOCK NETS REPORT LAST: NETS is a dict of net name to
+# dbNet, nets without wires and with guides. Every other net loses its
+# guides, so the router leaves its wires alone. The router runs iterations
+# 0 to LAST. From iteration 2 on it rips up every net in the windows around
+# the violations left, and on the 161 touched nets of cf06aa4's post-route
+# ECO it stopped there with DRT-1231 on an untouched scan-enable net, which
+# had no guides; so the touched nets' route stops after iteration 1, and
+# only the mending rounds, on a few nets, go further (flow/eco_mend.tcl).
+# Writes the violations to REPORT and returns them as eco_drc_nets does.
+proc eco_route_nets {block nets report last} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
       $net clearGuides
     }
   }
   file delete $report
-  detailed_route -output_drc $report -droute_end_iter 1 -verbose 1
+  detailed_route -output_drc $report -droute_end_iter $last -verbose 1
   if {![file exists $report]} {
     error "eco route: the detailed router wrote no report $report"
   }
