@@ -363,7 +363,12 @@ foreach net $slew_fixed_nets {
   $net setDoNotTouch 0
 }
 elapsed repair_design
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+# Setup repair swaps threshold voltages, sizes cells and swaps pins only.
+# Buffering and cloning rebuild a driver's net from its global route, and
+# on the routed block the global router leaves the wired nets without one:
+# on the mended RTL's finished block (ef9b4ba) the first buffering move
+# stopped the ECO with RSZ-0074 (no global route to a pin of _013670_).
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 elapsed repair_setup
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 elapsed repair_hold
