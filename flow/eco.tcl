@@ -80,6 +80,58 @@ elapsed global_route
 global_route -start_incremental
 repair_design -slew_margin 10
 elapsed repair_design
+
+# Clock leaf slew
+# Sign-off holds the slew at register clock pins to 60 ps at TT, a corner
+# that the flow does not load. On the mended RTL's routed block two ring_clk
+# leaf nets, each driven by a BUFx12 18 to 26 um from its flops, read up to
+# 71.9 ps at TT and 76.5 ps at SS; every other clock pin read at most
+# 51.0 ps at SS. Wire-bound slews of that kind read about 6% more at SS than
+# at TT. So each clock net whose worst register clock pin reads over 55 ps at
+# SS gets a clock buffer at the centre of its register sinks, which then
+# drives them; its other loads (dummy loads, clock gates) stay on the net.
+# The repairs below see the added insertion delay.
+set clock_leaf_limit 55.0
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set leaf_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  dict lappend leaf_pins [get_full_name $net] [list $pin [get_property $pin slew_max]]
+}
+set clock_leaf_count 0
+foreach name [lsort [dict keys $leaf_pins]] {
+  set pins [dict get $leaf_pins $name]
+  set worst [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
+  if {$worst <= $clock_leaf_limit} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads {}
+  foreach entry $pins {
+    set pin [lindex $entry 0]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend loads $pin
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {$sum_x / [llength $loads] / $dbu}]
+  set y [expr {$sum_y / [llength $loads] / $dbu}]
+  insert_buffer -buffer_cell $clock_leaf_buffer -net [get_nets $name] -load_pins $loads \
+    -location [list $x $y] -buffer_name clkbuf_eco_$clock_leaf_count -net_name clknet_eco_$clock_leaf_count
+  puts [format "clock leaf %s: %d register clock pins up to %.1f ps at SS, now driven by clkbuf_eco_%d at (%.2f, %.2f) um" \
+    $name [llength $loads] $worst $clock_leaf_count $x $y]
+  incr clock_leaf_count
+}
+puts "clock leaves split: $clock_leaf_count"
 repair_timing -setup -setup_margin 20 -sequence "vt_swap" -skip_last_gasp
 elapsed repair_setup_vt_swap
 repair_timing -setup -setup_margin 15
