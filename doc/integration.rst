@@ -7,9 +7,10 @@ only in where the channel-estimate pins sit and in the port budgets they are sig
 gives what the chip needs to place, feed, clock and time the block. Ports and protocols are in the
 interface document.
 
-The views and figures in this note are those of release 1.0.1 (commit f9186e9, and the earlier runs
-that it names), built from the RTL of 5bb8023. The RTL now carries the mend of cf06aa4 for both
-resets overlapping, and no layout of it is signed off yet; where the two differ, this note says so.
+The views and figures in this note are those of the RTL of cf06aa4, which mends both resets
+overlapping, from the build of 989074e resumed from the routed block of a clean run (runs/release_1_0_2.rst). That
+block is not signed off by one clean run of one commit, as the requirements ask (the README says why). Release 1.0.1 (f9186e9) is the last signed-off layout, of the RTL before the
+mend.
 
 Outline and views
 =================
@@ -75,9 +76,9 @@ What the views leave out:
 of each bus, from the late and early views and flat from the netlist and SPEF with the sign-off
 derate, with the same clocks and zero port delays, at each corner, and the outputs with no load and
 with 5 and 40 fF. They fail when the views read any slack more than 1 ps better than flat timing, or
-when a check is missing on either side, and both sign-off targets depend on them. On the release
-run's databases the new views read at most 0.1 ps optimistic and 1.9 ps pessimistic
-(runs/views.rst).
+when a check is missing on either side, and both sign-off targets depend on them. On revision A of
+the build of 989074e no view read a slack better than flat timing, and none more than 1.9 ps worse
+(384 rows; runs/views.rst describes the comparison).
 
 Power
 =====
@@ -116,24 +117,24 @@ within 3% of the supply. The drop in M8, M9 and the bumps is the chip's own budg
      - Revision A
      - Revision B
    * - Block power
-     - 149.95 mW, of which the twenty SRAMs 116.9 mW (5.84 mW each) and the clock tree 6.8 mW
-     - 149.95 mW, the same to 0.01 mW
+     - 150.10 mW, of which the twenty SRAMs 116.9 mW (5.84 mW each) and the clock tree 6.9 mW
+     - 150.10 mW, the same to 0.01 mW
    * - Current per rail
      - 214 mA on VDD and on VSS
      - 214 mA on VDD and on VSS
    * - Static drop, block share
-     - 11.4 mV (1.63%) on VDD and 11.9 mV (1.70%) on VSS from the assumed feed points
-     - 11.4 mV (1.63%) on VDD and 11.9 mV (1.70%) on VSS
+     - 11.9 mV (1.70%) on VDD and 11.2 mV (1.61%) on VSS from the assumed feed points
+     - 11.9 mV (1.70%) on VDD and 11.2 mV (1.61%) on VSS
 
-These figures come from the sign-off power and IR runs of the release run at c3ecd19
-(runs/release_1.rst). The SRAM figure rests on the kit's typical-only SRAM model, so power and drop
+These figures come from the sign-off power and IR runs of the build of 989074e
+(runs/release_1_0_2.rst). The SRAM figure rests on the kit's typical-only SRAM model, so power and drop
 are estimates. At a coarser M8 pitch the drop inside the block grows, since each feed point then
 serves a longer piece of M7 strap.
 
 Clocks
 ======
 
-.. list-table:: Clocks (release run at c3ecd19, propagated, extracted)
+.. list-table:: Clocks (build of 989074e, revision A, propagated, extracted)
    :header-rows: 1
 
    * - Clock
@@ -144,41 +145,35 @@ Clocks
    * - ``clk``
      - ``clk``
      - 943 ps (1.06 GHz); 10 ns in scan shift
-     - 338.5, 251.7 and 202.6 ps
-     - ``u_engine.slice_re[2][50]/CLK``, in scan shift ``u_select.high_term[5]/CLK``
+     - 350.9, 261.0 and 210.1 ps
+     - ``u_seq.settle[1]/CLK``, in scan shift ``u_select.det_max[19]/CLK``
    * - ``ring_clk``
      - ``ring_clk``
      - 4 ns (250 MHz); 10 ns in scan shift
-     - 103.1, 76.7 and 61.6 ps
-     - ``u_cfg_sync.u_loaded_sync.q$_SDFF_PN0_/CLK``
+     - 110.2, 83.7 and 68.8 ps
+     - ``u_cfg_sync.snapshot_q[1]/CLK``
 
-The SS and FF means are those in the hand-off SDC headers of both revisions. The TT mean was taken
-the same way, with ``mean_clock_arrival`` on the functional SDC in an OpenROAD session that loaded
-only the typical corner's libraries and the final SPEF. It reads 251.8 ps for ``clk`` in revision B.
-Revision B keeps the clock tree of revision A, so its insertion delays are the same within 0.1 ps.
-
-The release 1.0.1 run at 26b795e built revision A alone (its revision B ECO stopped). Its hand-off
-SDCs give mean arrivals of 336.1 ps at SS and 201.1 ps at FF for ``clk`` and 92.8 and 55.3 ps for
-``ring_clk``, and name ``u_engine.pair_re[0][15]/CLK`` (``u_select.part_high[23]/CLK`` in scan
-shift) and ``u_ring_node.scratch_q[13]/CLK`` as reference registers. The TT means were not taken on
-that build.
+The SS and FF means are those in revision A's hand-off SDC header of the functional mode (the
+shift mode's header gives 355.0 and 214.8 ps for ``clk``), and the TT mean is the sign-off run's own
+mean clock arrival at TT. Revision B keeps the clock tree of revision A; its means were not taken on
+this build.
 
 The port budgets count from these mean arrivals, as the sign-off SDCs state with ``at_mean_arrival``
 and the hand-off SDCs with ``-reference_pin`` on the register named above. The sign-off SDC takes
 the register nearest the mean in each revision, and for ``clk`` in functional mode revision B's pick
 is ``u_engine.p_double[3][2]/CLK``. The hand-off SDCs of both revisions name the registers in the
-table instead, so that the chip sees one reference. ``flow/handoff_sdc.tcl`` stops if one of them
-lies more than 1 ps from the mean at SS or FF. In the release run's databases the functional mode's
-registers lie within 0.1 ps of the mean in both revisions. The shift mode's ``clk`` register, which
-the sign-off SDC picks in both, lies 0.6 ps from it.
+table instead, so that the chip sees one reference. ``flow/handoff_sdc.tcl`` stops if one of revision
+B's lies more than 0.5 ps further from its mean than in revision A at SS or FF. In the build of
+989074e the functional mode's registers of revision A lie -0.09 and +0.12 ps (``clk``) and +0.45 and +1.58 ps (``ring_clk``) from
+the mean at SS and FF, and the shift mode's ``clk`` register -0.09 and +0.08 ps.
 
-The netlist holds 712 inverters and buffers named ``clkload<N>`` whose outputs are left open. They
+The netlist holds 729 inverters and buffers named ``clkload<N>`` whose outputs are left open. They
 are the clock tree builder's dummy loads: each hangs on a clock net of the tree (``clknet_*``) and
 adds input capacitance where a buffer drives less load than its siblings, so that sibling branches
 see similar loads and delays. They carry no signal, and the chip's tools should not remove them:
 taking one out changes the block's clock arrivals from those its views and SDCs give. No other cell
 of the block has outputs that drive nothing, which ``tests/netlist/check_loads.sh`` holds on each
-revision's netlist in ``make signoff`` (the count is from the release 1.0.1 run at 26b795e).
+revision's netlist in ``make signoff`` (the count is from revision A of the build of 989074e).
 
 Both clocks enter on the south edge and are buffered inside the block. The SRAM clock pins are on an
 early branch of ``clk``, so the insertion delay to the SRAMs is shorter than to the flops. The core
@@ -278,7 +273,6 @@ Reset and test
 through its own two-flop synchronizer. ``test_mode`` must be held at 0 in functional operation, since it
 bypasses both synchronizers. The sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
 ``scan_en`` is 1. Chains 0 to 14 hold the core flops and chain 15 the ring flops. The synchronizer
-flops are on no chain. In the RTL of cf06aa4 neither is ``u_cfg_sync.req_q``, which the ring reset
-clears asynchronously, so chain 15 holds 97 flops; in the views of release 1.0.1 it is a scan flop
-of chain 15, which holds 98. Each chain inverts
+flops are on no chain, and neither is ``u_cfg_sync.req_q``, which the ring reset clears
+asynchronously and which has no scan twin in the kit, so chain 15 holds 97 flops. Each chain inverts
 its data once per flop, because the kit's scan flop has only an inverted output.

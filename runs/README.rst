@@ -48,6 +48,8 @@ release_1_0_1     93,239 cells, frozen    GDS      +20.65     0.0       +5.3    
 release_1_0_1 B   revision B ECO          GDS      +20.65     0.0       +5.4      0             0        13,343    59.6%
 reset_overlap     92,896 cells, cf06aa4   route    met        0.0       -5.8      0             0        not read  not read
 reset_overlap     92,896 cells, cf06aa4   ECO      stopped    stopped   not run   not read      7        not read  not read
+release_1_0_2     92,896 cells, b6233d8   GDS      +9.7       0.0       +3.3      0             0        13,367    59.6%
+release_1_0_2     92,896 cells, 989074e   GDS      +10.2      0.0       +5.0      0             0        13,367    59.6%
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
 
 The closure_a row is the ECO trial on signoff_pass's routed database, and
@@ -79,3 +81,9 @@ byte-equal through the route stage: the routed block (the route stage's
 extraction; the flow prints setup as met, with no figure) and the ECO, which
 left 7 shorts that no route removed and stopped both runs there. No sign-off
 run followed, and the pictures still show release 1.0.1's blocks.
+
+The release_1_0_2 rows are the sign-off runs of revision A in
+release_1_0_2.rst: the clean run of b6233d8, which failed only the clock
+slew limit at TT, and the build of 989074e resumed from that run's routed
+block, which passed every check but the record comparison. ``route.png``
+and ``route_revb.png`` now show the resumed build's two blocks.

@@ -134,3 +134,10 @@ beside a layout run's clock tree stage, and on a clean clone of 6734bf6
    check-loads cases: PASS (clean.v passes, dangling.v fails on clkload1 and place1)
    real 6m58.505s
    ci exit 0
+
+``.ci/run`` on a clean clone of ef9b4ba (the post-route ECO in sessions of
+its own), with an empty HOME and at low priority beside a layout run's
+route stage and an ECO trial, passed in 397 s. The later commits change
+``eco/revb.tcl``, ``flow/eco.tcl``, documents and ``signoff/pending``, which
+CI does not run, except that the sign-off function checks read
+``signoff/pending``; CI was not run again on them.
