@@ -7,10 +7,8 @@ only in where the channel-estimate pins sit and in the port budgets they are sig
 gives what the chip needs to place, feed, clock and time the block. Ports and protocols are in the
 interface document.
 
-The views and figures in this note are those of the RTL of cf06aa4, which mends both resets
-overlapping, from the build of 989074e resumed from the routed block of a clean run (runs/release_1_0_2.rst). That
-block is not signed off by one clean run of one commit, as the requirements ask (the README says why). Release 1.0.1 (f9186e9) is the last signed-off layout, of the RTL before the
-mend.
+The views and figures in this note are those of release 1.0.2, the run of ede5b0e that signed off
+both revisions (runs/release_1_0_2.rst).
 
 Outline and views
 =================
@@ -77,7 +75,7 @@ of each bus, from the late and early views and flat from the netlist and SPEF wi
 derate, with the same clocks and zero port delays, at each corner, and the outputs with no load and
 with 5 and 40 fF. They fail when the views read any slack more than 1 ps better than flat timing, or
 when a check is missing on either side, and both sign-off targets depend on them. On revision A of
-the build of 989074e no view read a slack better than flat timing, and none more than 1.9 ps worse
+release 1.0.2 no view read a slack better than flat timing, and none more than 1.9 ps worse
 (384 rows; runs/views.rst describes the comparison).
 
 Power
@@ -126,7 +124,7 @@ within 3% of the supply. The drop in M8, M9 and the bumps is the chip's own budg
      - 11.9 mV (1.70%) on VDD and 11.2 mV (1.61%) on VSS from the assumed feed points
      - 11.9 mV (1.70%) on VDD and 11.2 mV (1.61%) on VSS
 
-These figures come from the sign-off power and IR runs of the build of 989074e
+These figures come from the sign-off power and IR runs of release 1.0.2
 (runs/release_1_0_2.rst). The SRAM figure rests on the kit's typical-only SRAM model, so power and drop
 are estimates. At a coarser M8 pitch the drop inside the block grows, since each feed point then
 serves a longer piece of M7 strap.
@@ -134,7 +132,7 @@ serves a longer piece of M7 strap.
 Clocks
 ======
 
-.. list-table:: Clocks (build of 989074e, revision A, propagated, extracted)
+.. list-table:: Clocks (release 1.0.2, revision A, propagated, extracted)
    :header-rows: 1
 
    * - Clock
@@ -155,16 +153,16 @@ Clocks
 
 The SS and FF means are those in revision A's hand-off SDC header of the functional mode (the
 shift mode's header gives 355.0 and 214.8 ps for ``clk``), and the TT mean is the sign-off run's own
-mean clock arrival at TT. Revision B keeps the clock tree of revision A; its means were not taken on
-this build.
+mean clock arrival at TT. Revision B keeps the clock tree of revision A; its means were not taken in
+that run.
 
 The port budgets count from these mean arrivals, as the sign-off SDCs state with ``at_mean_arrival``
 and the hand-off SDCs with ``-reference_pin`` on the register named above. The sign-off SDC takes
 the register nearest the mean in each revision, and for ``clk`` in functional mode revision B's pick
 is ``u_engine.p_double[3][2]/CLK``. The hand-off SDCs of both revisions name the registers in the
 table instead, so that the chip sees one reference. ``flow/handoff_sdc.tcl`` stops if one of revision
-B's lies more than 0.5 ps further from its mean than in revision A at SS or FF. In the build of
-989074e the functional mode's registers of revision A lie -0.09 and +0.12 ps (``clk``) and +0.45 and +1.58 ps (``ring_clk``) from
+B's lies more than 0.5 ps further from its mean than in revision A at SS or FF. In release 1.0.2
+the functional mode's registers of revision A lie -0.09 and +0.12 ps (``clk``) and +0.45 and +1.58 ps (``ring_clk``) from
 the mean at SS and FF, and the shift mode's ``clk`` register -0.09 and +0.08 ps.
 
 The netlist holds 729 inverters and buffers named ``clkload<N>`` whose outputs are left open. They
@@ -173,7 +171,7 @@ adds input capacitance where a buffer drives less load than its siblings, so tha
 see similar loads and delays. They carry no signal, and the chip's tools should not remove them:
 taking one out changes the block's clock arrivals from those its views and SDCs give. No other cell
 of the block has outputs that drive nothing, which ``tests/netlist/check_loads.sh`` holds on each
-revision's netlist in ``make signoff`` (the count is from revision A of the build of 989074e).
+revision's netlist in ``make signoff`` (the count is from revision A of release 1.0.2).
 
 Both clocks enter on the south edge and are buffered inside the block. The SRAM clock pins are on an
 early branch of ``clk``, so the insertion delay to the SRAMs is shorter than to the flops. The core

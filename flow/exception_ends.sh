@@ -4,6 +4,10 @@
 # writes OUT_PREFIX_func.tsv and OUT_PREFIX_shift.tsv (tag, endpoint pin) and
 # prints each filter's count. Two databases' lists can then be compared with
 # diff. Run from the project's root.
+# It counts endpoints that have a timed path under the filter, so it can read
+# fewer than the sign-off exceptions audit: on the finished block of ede5b0e
+# it matches the audit's counts on every filter but shift's ring_to_core (1
+# against 14; the cause was not looked into).
 set -euo pipefail
 db=$1
 prefix=$2

@@ -50,6 +50,8 @@ reset_overlap     92,896 cells, cf06aa4   route    met        0.0       -5.8    
 reset_overlap     92,896 cells, cf06aa4   ECO      stopped    stopped   not run   not read      7        not read  not read
 release_1_0_2     92,896 cells, b6233d8   GDS      +9.7       0.0       +3.3      0             0        13,367    59.6%
 release_1_0_2     92,896 cells, 989074e   GDS      +10.2      0.0       +5.0      0             0        13,367    59.6%
+release_1_0_2     92,896 cells, ede5b0e   GDS      +10.2      0.0       +5.0      0             0        13,367    59.6%
+release_1_0_2 B   revision B ECO          GDS      +10.3      0.0       +5.2      0             0        13,367    59.6%
 ================  ======================  =======  =========  ========  ========  ============  =======  ========  ===========
 
 The closure_a row is the ECO trial on signoff_pass's routed database, and
@@ -82,8 +84,11 @@ extraction; the flow prints setup as met, with no figure) and the ECO, which
 left 7 shorts that no route removed and stopped both runs there. No sign-off
 run followed, and the pictures still show release 1.0.1's blocks.
 
-The release_1_0_2 rows are the sign-off runs of revision A in
-release_1_0_2.rst: the clean run of b6233d8, which failed only the clock
-slew limit at TT, and the build of 989074e resumed from that run's routed
-block, which passed every check but the record comparison. ``route.png``
-and ``route_revb.png`` now show the resumed build's two blocks.
+The release_1_0_2 rows are the sign-off runs in release_1_0_2.rst: the
+clean run of b6233d8, which failed only the clock slew limit at TT; the
+build of 989074e resumed from that run's routed block, which passed every
+check but the record comparison; and the release 1.0.2 run of ede5b0e,
+which signed off revision A and revision B (release_1_0_2 B).
+``route.png`` and ``route_revb.png`` now show the release 1.0.2 run's two
+blocks. The netlist column gives Yosys's cell count, the 20 SRAMs among
+them.

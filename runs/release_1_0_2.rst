@@ -1,16 +1,17 @@
 Layouts of the mended RTL: a clean run and a resumed build
 ===========================================================
 
-These are the first finished layouts of the RTL of cf06aa4, which mends
-the fault of both resets overlapping (reset_overlap.rst). The two clean
-runs of that RTL before them stopped in the post-route ECO with 7 shorts;
-ebee5ac and ef9b4ba change how the ECO routes, and b6233d8 how revision
-B's ECO repairs setup. The clean run of b6233d8 built both revisions, and
-revision A's sign-off failed only the clock slew limit at TT. 989074e adds
-clock buffers for that in the post-route ECO, and a build of 989074e
-resumed from the clean run's routed block passed revision A's sign-off
-checks but the record comparison. No clean run of 989074e was made, so
-the block is not signed off.
+These are the finished layouts of the RTL of cf06aa4, which mends the
+fault of both resets overlapping (reset_overlap.rst), and the release
+1.0.2 run that signed them off. The two clean runs of that RTL before
+them stopped in the post-route ECO with 7 shorts; ebee5ac and ef9b4ba
+change how the ECO routes, and b6233d8 how revision B's ECO repairs
+setup. The clean run of b6233d8 built both revisions, and their sign-off
+failed only the clock slew limit at TT. 989074e adds clock buffers for
+that in the post-route ECO, and a build of 989074e resumed from the clean
+run's routed block passed every sign-off check but the record
+comparison. The clean run of ede5b0e, which holds 989074e's flow, printed
+SIGNOFF PASS for both revisions (the last section).
 
 Why the post-route ECO left 7 shorts
 ------------------------------------
@@ -194,3 +195,92 @@ with setup +10.3 ps, hold +5.2 ps at FF, clock pin slew 45.3 ps at TT,
 check outside the ``ce_`` pins. The flop check (8,819 registers, none
 changed), ``make revb-checks``, ``make revb-compare-views``, ``make
 revb-spef-read`` and ``make revb-budgets`` passed.
+
+The release 1.0.2 run of ede5b0e
+--------------------------------
+
+ede5b0e is c21c588 with the two clock slew rows taken out of
+``signoff/pending``; its flow is 989074e's. ``make -k -j3 signoff
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of ede5b0e with an empty
+build folder, from 15:34 to 17:50 on 2026-12-23, 2 hours 16 minutes. The
+clone was not moved and nothing was resumed. Beside it ran only short
+probes: a synthesis and scan stage of f9186e9 in a build folder of its
+own, ``flow/exception_ends.sh``, one early sign-off run and the testbench.
+
+Every database up to the route stage's was byte-equal to those of the
+clean run of b6233d8 (``cmp``: ``1_synth.v``, ``2_floorplan``,
+``3_scan``, ``5_cts``, ``6_route``), and ``4_place.odb`` again differed
+from it at the same size. The ECO stage (16:40 to 17:04) split the same
+two ``ring_clk`` leaves as the resumed build, added 45 cells (2 clock
+buffers, 43 hold buffers), swapped 27 cells' threshold voltage, rerouted
+168 nets and went through 10, 5 and 0 violations. Its database
+(``6_eco.odb``), revision A's finished block (``7_finish.odb``) and
+revision B's (``revb.odb``) were byte-equal to the resumed build's, and so
+were the hand-off SDCs and the view comparison's table.
+
+Revision A's sign-off run (17:07 to 17:28) printed::
+
+   SIGNOFF PASS winchcombe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+with setup +10.2 ps at SS, hold +5.0 ps at FF, +9.7 ps at TT and +14.3 ps
+at SS, shift setup +776.4 ps, clock pin slew 45.3 ps at TT
+(``u_cfg_sync.snapshot_q[11]/CLK``), port skew 46.6 ps at SS against
+47.15 ps, worst slew 257.7 ps at SS, IR drop 1.70% on VDD and 1.61% on VSS,
+150.10 mW, 13,367.4 um2 of cells, no router violation and no DRC marker
+outside the kit's stock classes, mutants 28 of 30 and 18 of 20. ``make
+final-checks`` (sixteen chains flushed, SLVT 17.0% of 101,555 cells, the
+plan check, highest density 56.2%), the load check (729 clock-tree dummy
+loads, 0 other cells driving nothing), ``make compare-views`` (384 rows,
+none failed) and ``make spef-read`` passed.
+
+Revision B's ECO (17:07 to 17:24) took ``ce_valid`` to the beat gate
+from +3.3 ps after the pin move to +16.6 ps in its repair and +25.2 ps
+after routing, with 1 cell added, 1 resized and 181 moved, and 613 nets
+rerouted. Its sign-off run (17:28 to 17:50) printed::
+
+   SIGNOFF PASS winchcombe_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+with setup +10.3 ps, hold +5.2 ps at FF, clock pin slew 45.3 ps at TT,
+``eco_cells`` 183 against at most 1,500, and no change in its frozen
+check outside the ``ce_`` pins. The flop check (8,819 registers, none
+changed), ``make revb-checks`` (highest density 59.8%), ``make
+revb-compare-views`` (384 rows, none failed), ``make revb-spef-read`` and
+``make revb-budgets`` passed. The run's ``runs/signoff.csv`` is committed
+as it wrote it.
+
+``ce_valid`` in sign-off's timing: an OpenSTA probe after the run, on the
+sign-off run's SS parasitics of revision B with ``sdc/func_revb.sdc``,
+read +34.2 ps on that path, against the flow's +25.2 ps.
+
+The 28 more excepted endpoints
+------------------------------
+
+Sign-off's ``excepted_endpoints`` is the sum of the endpoints that each
+path exception covers over both modes: 110 in the functional mode and
+2,314 in shift, 2,424 in all, against 2,396 in release 1.0.1. The
+difference is the shift mode's ``ring_rst_n`` pair, ``set_max_delay 10000
+-from [get_ports ring_rst_n]`` and ``set_false_path -hold -from [get_ports
+ring_rst_n]`` (shift.sdc, Resets), which covers 77 endpoints each here.
+``flow/exception_ends.sh`` on the scan databases of f9186e9 (built for
+this in a folder of its own) and of this run lists 63 such endpoints on
+f9186e9 and 77 here, and the other filters alike on both; the 14 new ones
+are ``u_cfg_sync.req_q/RESETN`` and the D pins of ``u_cfg_sync.snapshot_q[0]``
+to ``[12]``. With ``test_mode`` at 1 the ring reset synchronizer is
+bypassed, so the mend's asynchronous clear of ``req_q`` and its gating of
+``send_new``, which loads the snapshot, put those pins behind the port.
+The reason of that exception holds for them as for the rest: the tester
+changes the resets only between shifts. These 14 endpoints, counted once
+for each of the pair, make the whole difference of 28.
+
+The revision B ``tool:`` row, tried again
+-----------------------------------------
+
+With signoff 1.6d, an early run of ``winchcombe_revb`` on this run's
+``3_scan.odb``, with a copy of ``sdc/func_revb.sdc`` that puts 480 ps on
+the ``ce_`` inputs where revision B's entry asks for at least 490 ps,
+passed its sdc check (21 of 21 items; its exceptions check failed on the
+unstitched chains' scan ports, as expected of that stage). The check
+still does not apply revision B's entry, and the row stays.
+

@@ -11,78 +11,50 @@ revision A's finished database.
 
 ![routed block, revision A](runs/route.png)
 
-The picture is revision A's block of the RTL of cf06aa4, from the build of 989074e resumed from the clean
-runs' routed block (runs/release_1_0_2.rst). Revision B's routed block from the same build, with the `ce_` pins at the
-north-west corner, is in [runs/route_revb.png](runs/route_revb.png).
+The picture is revision A's routed block from the release 1.0.2 run of ede5b0e (runs/release_1_0_2.rst).
+Revision B's routed block from the same run, with the `ce_` pins at the north-west corner, is in
+[runs/route_revb.png](runs/route_revb.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip integration notes are in
 [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
-## Status: not signed off
+## Status: signed off
 
-The block in this tree is not signed off. Its RTL carries one mend since the freeze, at cf06aa4:
-with both resets overlapping by less than about one `ring_clk` period, a core released just after
-them loaded the configuration that the ring reset had cancelled, and `cfg_sync`'s request `req_q`
-is now cleared asynchronously from the ring reset synchronizer's output (specification, Clocks and
-resets and Test). The `reset_ring` bench run ends with a sweep of both resets overlapping by 1 ps
-to 2 ns, which fails on the RTL of 5bb8023 and passes on this tree.
+Both revisions are signed off by one clean run of ede5b0e, release 1.0.2: `make -k -j3 signoff
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder (runs/release_1_0_2.rst). Its
+sign-off runs printed
 
-The layout of that RTL comes from the flow at 989074e, and its sign-off is not yet from one clean
-run:
+    SIGNOFF PASS winchcombe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS winchcombe_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-- The clean run of b6233d8 (`make -k -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone with an
-  empty build folder, started at ebee5ac and moved forward to ef9b4ba and b6233d8 before the stages
-  that those commits change, runs/release_1_0_2.rst) built both revisions. Revision A's sign-off run printed
-  `SIGNOFF FAIL winchcombe (not signed off): 27 passed; failed: clocks`: two `ring_clk` leaf nets,
-  each driven by a BUFx12 18 to 26 um from its flops, read up to 71.9 ps at register clock pins at
-  TT against the limit of 60 ps (21 of 8,772 pins). Every other check passed. Revision B keeps that
-  clock tree; its sign-off run, started again after a stop for memory, printed
-  `SIGNOFF FAIL winchcombe_revb (not signed off): 28 passed; failed: clocks` on the same 21 pins
-  (71.4 ps).
-- 989074e adds a clock buffer to each such leaf in the post-route ECO. A build of 989074e resumed
-  from the routed block of the clean runs (the route stage's database was byte-equal in all three
-  clean runs of the mended RTL) read 45.3 ps at worst at TT. Its sign-off run of revision A passed
-  every check but the record comparison (below), and so did revision B's:
-  `SIGNOFF FAIL winchcombe_revb (not signed off): 29 passed; failed: record`, on the same record figure.
-- No clean run of 989074e has been made, so the requirements' condition of one clean `make signoff`
-  run of one commit is not met. `signoff/pending` lists the clock slew miss with the clean run's
-  figure.
+and `runs/signoff.csv` holds their figures. The targets table gives that run's figures.
 
-Release 1.0.1 (f9186e9, runs/release_1_0_1.rst) is the last layout that one clean run signed off at
-every level, and it is built from the RTL of 5bb8023, which has the fault above.
+The RTL was frozen at 5bb8023 and carries one mend, at cf06aa4: `cfg_sync`'s request `req_q` is
+cleared asynchronously by the ring reset, so that with both resets overlapping a core released
+after them keeps the default configuration until the next COMMIT (specification, Clocks and resets).
+The `reset_ring` bench run ends with a sweep of both resets overlapping by 1 ps to 2 ns, which
+fails on the RTL of 5bb8023.
 
 ## Targets and results
 
-The figures below are from the build of 989074e resumed from the clean run's routed block
-(runs/release_1_0_2.rst): `make -k -j3 signoff` ran from the post-route ECO stage on, on a copy of
-the route stage's database of the clean runs. Its
-sign-off run of revision A printed `SIGNOFF FAIL winchcombe (not signed off): 28 passed; failed:
-record; not applicable: frozen, antenna, rebuilt, levels, faults`. The record check compares with
-the figures that `runs/signoff.csv` holds from release 1.0.1 and failed on one of them (2,424
-excepted endpoints against 2,396), because this build's runs were made without `--record`, which a
-release run passes to write the new figures; every other check passed. Revision B's figures are
-from the same build, whose sign-off run of revision B printed
-`SIGNOFF FAIL winchcombe_revb (not signed off): 29 passed; failed: record`, on the same record figure; every other check passed, its frozen check found no change outside the `ce_` pins, and
-its equiv check proved its netlist equal to revision A's.
-
 | target (statement of work) | revision A | revision B | from |
 |---|---|---|---|
-| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | setup met, WNS +10.2 ps, extracted | met, WNS +10.3 ps; `ce_valid` to the beat gate +16.6 ps in the flow after the ECO's repair | `signoff run`, slack |
+| core clock 943 ps at SS 0.63 V 100 C, setup uncertainty 28 ps, 5% OCV | met, WNS +10.2 ps, extracted | met, WNS +10.3 ps; `ce_valid` to the beat gate +25.2 ps in the flow after the ECO | `signoff run`, slack |
 | hold at every corner, uncertainty 8 ps | met: +5.0 ps at FF (func and shift), +9.7 ps at TT, +14.3 ps at SS | met: +5.2 ps at FF (func and shift), +9.9 ps at TT, +14.6 ps at SS | `signoff run`, slack |
 | scan shift at 10 ns | setup +776.4 ps, hold met at every corner | setup +776.4 ps, hold met at every corner | `signoff run`, slack (mode shift) |
-| clock slew at register clock pins, at most 60 ps at TT | 45.3 ps (71.9 ps in the clean run of b6233d8, before the ECO's clock buffers) | 45.3 ps (71.4 ps in the clean run) | `signoff run`, clocks |
+| clock slew at register clock pins, at most 60 ps at TT | 45.3 ps | 45.3 ps | `signoff run`, clocks |
 | Liberty slew, capacitance and fanout limits | met; worst slew 257.7 ps at SS against 320 ps | met; worst slew 259.0 ps at SS | `signoff run`, electrical |
 | at most 134 cycles per vector (same subband) | 134 | 134 (same RTL) | testbench workload run, `FIGURE vector_cycles` |
 | report within 20,000 cycles of the last sample | 15,871 | 15,871 (same RTL) | testbench workload run, `FIGURE report_cycles` |
-| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 92,876 synthesised at 3 lanes, 101,555 in the final core | the same cells and the one cell that revision B's ECO adds | sign-off size check, `make final-checks` |
+| about 50,000 cells, `ENGINE_LANES` 3 to 6 | 92,896 synthesised at 3 lanes (Yosys's count, the 20 SRAMs among them), 101,555 in the final core | the same cells and the one cell that revision B's ECO adds | synthesis log, `make final-checks` |
 | SLVT at most 32% of cells | 17.0% of the final core cells | 17.0% | `make final-checks`, `make revb-checks` |
 | 2:1 outline, 56% starting utilization | 260.280 x 130.140 um die (33,873 um2), 255.960 x 125.820 um core, 55.98% | the same outline | `make final-checks` (plan check), `signoff run` frozen |
 | no region over 65% cell density | 56.2% highest (band east) | 59.8% highest (band east), by `make revb-checks` | `make final-checks` (plan check) |
 | signal routing M1 to M7 | M2 to M7, no open, short or router fault, no DRC marker outside the kit's stock classes | the same, with 613 nets rerouted by the ECO | `signoff run`, routing and drc |
 | static IR drop within 3% per rail, 4 mW per SRAM | 1.70% on VDD (11.9 mV), 1.61% on VSS (11.2 mV); 150.10 mW, SRAMs from their typical Liberty | 1.70% on VDD, 1.61% on VSS; 150.10 mW | `signoff run`, power and ir |
 | pins by interface | `ce_` west, `rpt_` east, ring and scan south | `ce_` on the north edge, x 2.172 to 19.452 um, in the same order; all other pins unchanged | plan check (A), `signoff run` frozen (B) |
-| I/O budgets: A 377, 358 and 1,600 ps; B 490, 453 and 1,600 ps | met; the sign-off SDC states them and the sdc and clocks checks pass | met in the flow; its SDC states them and `make revb-budgets` holds it to them, while the sign-off sdc check holds these ports to revision A's budgets (open, below) | `signoff run`, sdc; `make revb-budgets` |
+| I/O budgets: A 377, 358 and 1,600 ps; B 490, 453 and 1,600 ps | met; the sign-off SDC states them and the sdc and clocks checks pass | met; its SDC states them and `make revb-budgets` holds it to them, while the sign-off sdc check holds these ports to revision A's budgets (open, below) | `signoff run`, sdc; `make revb-budgets` |
 | full scan, 16 chains | 15 chains of 577 to 578 core flops and chain 15 of 97 ring flops, all flushed on the final netlist | all sixteen flushed on its final netlist by `make revb-checks` | `make final-checks`; `signoff run` equiv |
 | function, equivalence, crossings | bench, gatesim (24 runs), coverage, mutants (28 of 30 and 18 of 20), rtl, equiv, crossings and LVS pass | the same checks pass, and equiv proves it equal to revision A's netlist | `signoff run` |
 | revision B: at most 1,500 cells added, resized or moved | | 183 in the ECO's count: 1 added, 1 resized, 181 moved | `eco/revb.tcl`; `signoff run`, goals |
@@ -90,38 +62,28 @@ its equiv check proved its netlist equal to revision A's.
 
 ## What is closed and what is open
 
-Closed: revisions A and B of the RTL of 5bb8023, both signed off by the release 1.0.1 run at
-f9186e9 and by `signoff run --release`; the specification, interface, review and integration
-documents; the bit-exact reference model with its generated cases; the RTL at `ENGINE_LANES` = 3,
-frozen at commit 5bb8023 with one mend at cf06aa4; the testbench, whose twelve runs pass, with the
-sweep of both resets; constraints for both modes; every stage from synthesis to GDS with the
-post-route ECO stage, and revision B's ECO; the hand-off views of both revisions, late and early,
-held to flat timing within 1 ps; a flow whose stages read their own SPEF without a warning; a flow
-whose clean rebuilds give byte-equal databases at every stage that was compared; no cell but a
-clock-tree dummy load drives nothing; the formal proofs on the surviving mutants, of which the lane
-clock gate mutant (8) is proved equivalent outright; and CI within 20 minutes (397 s at ef9b4ba, runs/ci.rst).
+Closed: revisions A and B, signed off by the release 1.0.2 run of ede5b0e; the specification,
+interface, review and integration documents; the bit-exact reference model with its generated
+cases; the RTL at `ENGINE_LANES` = 3, frozen at 5bb8023 with one mend at cf06aa4; the testbench,
+whose twelve runs pass, with the sweep of both resets; constraints for both modes; every stage
+from synthesis to GDS with the post-route ECO stage, and revision B's ECO; the hand-off views of
+both revisions, late and early, held to flat timing within 1 ps; a flow whose stages read their
+own SPEF without a warning; a flow whose clean rebuilds gave byte-equal databases at every stage
+compared, from synthesis to both finished blocks, except the placement database; no cell but a clock-tree dummy load drives nothing; the formal
+proofs on the surviving mutants, of which the lane clock gate mutant (8) is proved equivalent
+outright; and CI within 20 minutes (@@CI@@).
 
 Open:
 
-- The mended RTL of cf06aa4 is not signed off from one clean run (Status, above). The clean run of
-  b6233d8 missed the clock slew limit at TT on two `ring_clk` leaves; 989074e mends that in the
-  post-route ECO, and only a build resumed from the clean run's routed block has shown it
-  (revision A passed every check but the record comparison). The next step is one clean `make signoff` run of 989074e or later.
 - The sign-off command holds revision B's `ce_` and `rpt_` ports to the locked revision A budgets
-  (377 and 358 ps) and does not apply revision B's entries of 490 and 453 ps. A layout run with
-  480 ps on the `ce_` inputs passed its sdc check (runs/revb.rst). This stands as a `tool:` row in
-  `signoff/pending`, and `tests/budget/revb_budgets.sh` (`make revb-budgets`) holds revision B's
-  SDC to its budgets in its place. It fails on the 480 ps copy. Revision B's sign-off run in the release
-  1.0.1 run passed its sdc check (21 of 21 items), but 490 ps meets both budgets and its items do
-  not name the budget compared, so the row stays. Tried again with signoff 1.6d: an early run with
-  460 ps on the `ce_` inputs, on the placed block of cf06aa4, passed its sdc check as well.
-- The gated clock branches are balanced within 15 ps at the clock tree stage, but the stage's own
-  repair afterwards moves the `u_ingress.u_beat_gate` branch later. After routing it lay +18.2 ps
-  from the free branch in the release 1.0.1 run, inside the 25 ps that the route and ECO reports are
-  held to, where release 1.0's lay +26.3 ps. A second balance after the
-  repair would close it at the cause, but moving a late gate up the tree takes 30 to 40 ps off the
-  `ce_` capture clock, more than revision B's `ce_` setup slack in the flow (+18.4 ps in release
-  1.0.1, +23.7 ps in release 1.0), so it is not done.
+  (377 and 358 ps) and does not apply revision B's entries of 490 and 453 ps: runs with 460 and
+  480 ps on the `ce_` inputs passed its sdc check (runs/revb.rst, runs/release_1_0_2.rst). This
+  stands as a `tool:` row in `signoff/pending`, and `tests/budget/revb_budgets.sh` (`make
+  revb-budgets`) holds revision B's SDC to its budgets in its place; it fails on a 480 ps copy.
+- The gated clock branches are balanced within 15 ps at the clock tree stage, and the stage's own
+  repair afterwards moves them again; no second balance follows. After routing in the release
+  1.0.2 run the widest offset of a gated branch from the free branch is -12.6 ps
+  (`u_engine.u_lane_gate`), within the 25 ps that the route and ECO reports are held to.
 - The early Liberty views keep `write_timing_model`'s output transitions, which come from the latest
   arrival.
 - The design has about 93,000 cells, not the estimated 50,000 (runs/synth_lanes.rst says why).
@@ -136,13 +98,12 @@ Open:
   behaviour from its model. `core_start` is now a k-induction over 12 cycles, not a bounded run.
 - Sign-off's equivalence check compares the revisions with `scan_en` and `test_mode` at 0 and leaves
   the scan outputs out. Revision B's chains are covered by the scan flush of its own netlist instead.
-- In release 1.0.1 the flow's and sign-off's slack on revision B's `ce_valid` path differed by 15.1 ps
-  (+18.4 against +33.5 ps); each launches the input from its own reference register's clock arrival, and the
-  difference was not broken down further.
-- `make -k -j3 signoff` took 3 hours 0 minutes at f9186e9 for both revisions, with a second build
-  sharing the 15-core machine, and 4 hours 25 minutes at c3ecd19. The clean run of b6233d8 reached
-  revision A's GDS 1 hour 31 minutes after its start, with other builds on the machine and make held
-  for 20 minutes (runs/release_1_0_2.rst).
+- The flow's and sign-off's slack on revision B's `ce_valid` path differ, since each launches the
+  input from its own reference register's clock arrival: in the release 1.0.2 run the flow read +25.2 ps after revision B's
+  ECO, and an OpenSTA probe on the sign-off run's SS parasitics with revision B's SDC +34.2 ps. The difference was not broken down
+  further.
+- `make -k -j3 signoff` took 2 hours 16 minutes at ede5b0e for both revisions, with only short
+  probes beside it on the 15-core machine (runs/release_1_0_2.rst).
 
 ## Building and testing
 
@@ -176,6 +137,7 @@ Only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they 
 | `make check` | holds the placed design to the floorplan and scan plan (`flow/check_plan.py`) |
 | `tests/formal/mutant_proofs.sh` | proofs that the surviving mutants change no port (SymbiYosys) |
 | `flow/hold_classes.py DB` | the clock tree stage's hold cells by what their chains feed |
+| `flow/exception_ends.sh DB PREFIX` | the endpoints under each path exception of the sign-off SDCs, for comparing two layouts |
 | `tests/stitch/chain_balance.sh` | runs the scan stitcher on a cut database and expects its chain-balance stop |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-flush` | shifts a sequence through all sixteen chains of the placed netlist (Verilator) |
