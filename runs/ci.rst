@@ -141,3 +141,9 @@ route stage and an ECO trial, passed in 397 s. The later commits change
 ``eco/revb.tcl``, ``flow/eco.tcl``, documents and ``signoff/pending``, which
 CI does not run, except that the sign-off function checks read
 ``signoff/pending``; CI was not run again on them.
+
+``.ci/run`` under ``env -i`` with an empty HOME on a clean clone of 27ad343
+(the release 1.0.2 record) passed in 471 s, beside a ``signoff run --release`` of revision A: the
+twelve bench runs, lock, design, bench, coverage and mutants, placement,
+constrained, exceptions and sdc passed, and the load check's cases failed
+and passed as they should.

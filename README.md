@@ -71,7 +71,7 @@ both revisions, late and early, held to flat timing within 1 ps; a flow whose st
 own SPEF without a warning; a flow whose clean rebuilds gave byte-equal databases at every stage
 compared, from synthesis to both finished blocks, except the placement database; no cell but a clock-tree dummy load drives nothing; the formal
 proofs on the surviving mutants, of which the lane clock gate mutant (8) is proved equivalent
-outright; and CI within 20 minutes (@@CI@@).
+outright; and CI within 20 minutes (471 s at 27ad343, runs/ci.rst).
 
 Open:
 
@@ -114,7 +114,7 @@ Only its SIGNOFF PASS counts as signed off. The ASAP7 views are read where they 
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (397 s at ef9b4ba, runs/ci.rst) |
+| `make test` | the CI run: the flow through an untimed global placement and scan stitching in `build/ci/`, beside the reference model tests, testbench and sign-off function checks (lock, design, bench, coverage, mutants), then the constraint and plan checks and the early sign-off run (471 s at 27ad343, runs/ci.rst) |
 | `make bench` | builds the testbench with Verilator and runs its twelve runs |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan with power grid, scan insertion and placement into `build/flow/` |
