@@ -250,6 +250,16 @@ revb-compare-views`` (384 rows, none failed), ``make revb-spef-read`` and
 ``make revb-budgets`` passed. The run's ``runs/signoff.csv`` is committed
 as it wrote it.
 
+After the run, ``signoff run --release`` of each revision on the run's
+build folder, from the clone at ede5b0e with the ``runs/signoff.csv`` that
+the run wrote (the file committed here), with ``--out`` folders of their
+own, printed::
+
+   SIGNOFF PASS winchcombe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS winchcombe_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check passing 17 and 18 items. CI ran beside the first.
+
 ``ce_valid`` in sign-off's timing: an OpenSTA probe after the run, on the
 sign-off run's SS parasitics of revision B with ``sdc/func_revb.sdc``,
 read +34.2 ps on that path, against the flow's +25.2 ps.

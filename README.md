@@ -28,10 +28,12 @@ sign-off runs printed
     SIGNOFF PASS winchcombe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS winchcombe_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and `runs/signoff.csv` holds their figures. The targets table gives that run's figures.
+and `runs/signoff.csv` holds their figures. `signoff run --release` of each revision on that
+run's build then passed as well, record comparison included. The targets table gives that run's
+figures.
 
 The RTL was frozen at 5bb8023 and carries one mend, at cf06aa4: `cfg_sync`'s request `req_q` is
-cleared asynchronously by the ring reset, so that with both resets overlapping a core released
+cleared asynchronously by the ring reset synchronizer's output, so that with both resets overlapping a core released
 after them keeps the default configuration until the next COMMIT (specification, Clocks and resets).
 The `reset_ring` bench run ends with a sweep of both resets overlapping by 1 ps to 2 ns, which
 fails on the RTL of 5bb8023.
